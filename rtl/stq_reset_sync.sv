@@ -1,0 +1,27 @@
+// Reset synchronizer, asserted asynchronously and released after two edges
+module stq_reset_sync (
+  input  logic clk,
+  input  logic reset_n_in,
+  input  logic scan_mode,
+  output logic reset_out
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge reset_n_in) begin
+    if (!reset_n_in) begin
+      stage1 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage2 <= stage1;
+  end
+
+  // In scan mode the port drives the reset directly, so the tester controls it.
+  assign reset_out = scan_mode ? !reset_n_in : !stage2;
+
+endmodule
