@@ -32,9 +32,11 @@ the tests are the testbench runs by their plusargs.
        credits only for stores that never reached a port, so the pool shrinks
        until dispatch stops.
      - high
-     - A credit belongs to the queue from ``ST_WRITTEN`` until release and to
-       the core at every other time. A store dropped by a flush in its write
-       stage answers ``ST_DROPPED``, and the core returns its credit.
+     - A credit belongs to the queue from the write of its entry until release
+       or removal and to the core at every other time. A store dropped by a
+       flush in its write stage answers ``ST_DROPPED``, and the core returns
+       its credit. The model check later made the flush case precise (second
+       table, row 1).
      - ``+test=credits`` (flush after each replay status and after
        ``ST_DROPPED``, ``disp_credits`` back at ``CREDITS`` when idle),
        message model
@@ -114,8 +116,8 @@ the tests are the testbench runs by their plusargs.
      - medium
      - Each bank compares both store ports' sequence numbers against its
        entries in parallel, and the route only selects. A bank write register
-       next to each bank is the fallback, and the visibility rule moves with
-       it.
+       next to each bank is the fallback. The visibility rule moves with it,
+       and the flush then also covers the register (second table, row 2).
      - placed timing at SS in the first placement run, with the worst
        allocation path in its run record
    * - none
@@ -128,7 +130,114 @@ the tests are the testbench runs by their plusargs.
        the utilization check bound the area.
      - cell count of the first synthesis, ``make check-floorplan``
 
-The protocol model check came after this review and changed three rules,
-among them the size of the drain output buffer. The store queue design plan
-records them in its section Protocol model check. They have not been through a
-review of this kind.
+The protocol model check came after this review and changed three rules: how
+the core settles the credit of a flushed store, how it takes credits against
+``disp_credits``, and the size of the drain output buffer. The store queue
+design plan records them in its section Protocol model check. The changes were
+then reviewed in the same way, with concrete cases worked through the changed
+rules in port cycles. The three rules held as the interface states them. The
+faults lay in the text around them and in the bank write register fallback,
+which the changes relied on without saying so. Each fault below is fixed in the
+plan or the interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Store S (seq 20) is taken on ``st1`` in cycle 30 and the flush of seq 20
+       in 31, so ``ST_WRITTEN`` is shown only in 32. The plan and the
+       interface still gave the credit to the core until that response, so a
+       core built from them returns it in 31, and the queue returns it again
+       when it removes the entry at edge 33. ``disp_credits`` is one too high
+       from 36, which either sets ``ERR.credit_overrun`` or lets the core
+       dispatch one store more than there are entries.
+     - medium
+     - The queue owns a credit from the edge at which its store is written
+       (*s+1* for a store taken in *s*). Both documents state the rule of the
+       model check: the core settles each flushed part by the response to its
+       last presentation and waits for that response if it is outstanding.
+     - ``+test=credits`` (store taken in *f-1* and flushed in *f*, no return
+       from the core), message model
+   * - 2
+     - With the bank write register added, S taken in 30 is answered
+       ``ST_WRITTEN`` in its write stage in 31, before the flush of seq 20
+       taken in 31 acts, and is written at edge 32. The removal vector built
+       in 32 holds only the entries valid in 32, so S stays valid and
+       uncommitted with no credit behind it. Younger loads forward its data,
+       and the commit of the reissued store matches it too, which puts two
+       entries of one slot in a bank or drains a flushed store to the L1.
+     - high with the register, medium until then
+     - The flush also checks the store in the bank write register and adds its
+       index to the removal vector as it is written, so it is cleared at *f+2*
+       with the others. Only the visibility rule moves by one cycle. Moving
+       every flush time by one cycle instead would also change which stores
+       get ``ST_DROPPED`` and which loads see a flushed store, so it was not
+       taken.
+     - ``+test=credits`` and ``+test=visibility`` (write and flush edges by
+       one cycle), run on the design with the register if placed timing
+       calls for it
+   * - 3
+     - The south band was sized for a drain output buffer of 2 x 119 bits,
+       without the third entry and without the entry index. With a pop in 40,
+       ``dr_ready`` low from 41 to 50 and the transfer at 51, the bank must
+       start its release count at 51, and only the buffer knows which entry
+       left.
+     - low
+     - The buffer holds 3 x 124 bits, the 5-bit entry index included. The
+       south band grows to 6.2 um, the stripes become 33.5 um with 8.4 um of
+       rows around each macro, and bank 3 ends at 155.4 um.
+     - ``+test=backpressure`` and ``+test=handoff`` (release after a delayed
+       transfer), south band area in the first synthesis
+   * - 4
+     - The documents said that ``dr_ready`` went only to a register. Store A
+       is shown in 10 and taken at edge 10. If ``dr_ready`` reached only a
+       port flip-flop at edge 10, the buffer could advance no earlier than
+       edge 11, and A would be taken a second time in 11.
+     - low
+     - ``dr_ready`` drives only the output buffer's head advance and count at
+       the transfer edge, about 120 to 370 flip-flop inputs within its 586 ps.
+       The pop logic reads the count register and never ``dr_ready``.
+     - ``+test=handoff`` (eight stores back to back, one cycle of
+       ``dr_ready`` low), ``+test=backpressure``, input budget of
+       ``dr_ready`` in placed timing
+   * - 5
+     - The plan kept a draining entry searchable until the loads already past
+       their ports had compared, which reads as a release at *T+2*. With the
+       transfer at 50, a release at 52 makes the loads taken in 51 and 52
+       miss in the queue, while the L1 shows the store only from 53.
+     - low
+     - The plan says, as the interface does, that the entry stays searchable
+       for loads taken up to *T+2* and is released at the end of *T+4*.
+     - ``+test=handoff`` (loads in every cycle from *T-3* to *T+3*), pipeline
+       model
+   * - 6
+     - The interface's Flush section removed every valid, uncommitted entry at
+       or after *F* at edge *f+2*. An entry matched by a commit taken in the
+       same cycle *f* is still uncommitted in *f* and *f+1*, so a testbench
+       model built from that section removes it while the queue drains it.
+     - low
+     - The section makes the exception for an entry that a commit taken in
+       cycle *f* matches.
+     - ``+test=visibility`` (commit and flush of one store in one cycle),
+       pipeline model
+   * - 7
+     - The interface called the latency from commit to ``dr_valid`` free and
+       then gave *c+8* at the latest without saying which store it covers.
+       With two split stores committed in *c*, the four parts are shown in
+       *c+5* to *c+8*, so the bound had no slack for the fourth part, and one
+       extra register on the pop path would break it while the drain still
+       met its rate.
+     - low
+     - The bound is stated per store: with the drain idle and ``dr_ready``
+       held 1, the *k*-th store committed in *c* (k = 1 to 4) is presented by
+       cycle *c+4+k*.
+     - ``+test=split`` (two split commits in one cycle). The reference model
+       only checks that the store at the head of the drain order is presented
+       within six cycles of its push, so the tighter bound of the first three
+       stores is not yet checked.

@@ -660,7 +660,9 @@ whose sequence number is at or after *F*. For a flush taken in cycle *f*:
 * A store taken in cycle *f* whose sequence number is at or after *F* is
   answered ``ST_DROPPED`` and never written.
 * Every valid, uncommitted entry whose sequence number is at or after *F* is
-  removed at edge *f+2*. Its credit goes back to the pool.
+  removed at edge *f+2*, except an entry that a commit taken in cycle *f*
+  matches (see `When requests meet`_). The credit of a removed entry goes back
+  to the pool.
 * A store taken in cycle *f+1* or later is new, and this flush never touches it.
 * Loads in flight are not affected. The core discards their results.
 
@@ -670,14 +672,17 @@ Drain
 
 Committed stores leave on the drain in commit order, one per transfer.
 ``dr_addr`` is the entry's tag and bank, and ``dr_data`` is the doubleword as
-the store brought it. ``dr_ready`` is registered inside the queue, and an
-output buffer of three entries keeps the outputs on flip-flops, so
-``dr_ready`` may change in any cycle. With ``dr_ready`` held 1 and committed
-stores waiting, ``dr_valid`` stays 1 and one store leaves in every cycle.
+the store brought it. ``dr_ready`` acts only on the queue's output buffer of
+three entries at the transfer edge and reaches no output through logic, so it
+may change in any cycle. With ``dr_ready`` held 1 and committed stores waiting,
+``dr_valid`` stays 1 and one store leaves in every cycle.
 
-The time from commit to ``dr_valid`` is not part of the interface. With the
-drain idle and ``dr_ready`` held 1, a store committed in cycle *c* is presented
-in cycle *c+8* at the latest.
+With the drain idle and ``dr_ready`` held 1, the stores committed in cycle *c*
+leave one per cycle, and the *k*-th of them in drain order (k = 1 to 4) is
+presented in cycle *c+4+k* at the latest. A single store committed in cycle *c*
+is thus presented by cycle *c+5*, and with two split stores committed in *c*
+the fourth part is presented by cycle *c+8*. The drain is idle when every store
+committed before cycle *c* has left on the drain.
 
 ``dr_perr`` is 1 when the doubleword fails its parity check, and it then sets
 ``ERR.drain_parity``.
@@ -712,11 +717,13 @@ Dispatch credits
 
 A credit stands for one entry. The pool holds ``CREDITS``. The core takes one
 credit for each store that it dispatches and one more when it splits a store.
-A credit belongs to the queue from the ``ST_WRITTEN`` response of its store
-until the entry is released by the drain or removed by a flush, and the queue
-then puts it back into the pool. At every other time the credit belongs to the
-core. Credits bound the number of entries in use, but they reserve no space in
-a particular bank.
+A credit belongs to the queue from the edge at which its store is written until
+the entry is released by the drain or removed by a flush, and the queue then
+puts it back into the pool. For a store taken in cycle *s* and answered
+``ST_WRITTEN``, that edge is *s+1*, where the response is registered, even
+though the core sees the response only from cycle *s+2*. At every other time
+the credit belongs to the core. Credits bound the number of entries in use, but
+they reserve no space in a particular bank.
 
 When the core flushes a store part, it settles that part's credit by the
 response to its last presentation. If that response is still outstanding when

@@ -231,6 +231,16 @@ write cycle. The visibility rule of the interface then moves by one cycle with
 it, so the RTL keeps the write stage in one place where such a register can be
 added.
 
+The flush must then move with it as well. A store taken in cycle *f-1* is
+answered ``ST_WRITTEN`` in its write stage, before a flush taken in *f* acts,
+and it sits in the bank write register while the flush builds its removal
+vector in *f+1*. That store is not yet valid, so it would escape the flush,
+keep its credit and forward to younger loads. The flush therefore also checks
+the store in the bank write register and, when it is at or after the flush
+number, adds its index to the removal vector as it is written. The entry is
+cleared one edge later with the others, at *f+2*, so every flush time at the
+ports stays as the interface gives it.
+
 The response is registered at the end of the write stage and waits in the
 port's response queue. A store that the core must present again simply comes
 back later. A bank can fill with stores younger than the oldest store that the
@@ -256,8 +266,10 @@ buffer of ``4*ENTRIES`` references, so it can never overflow.
 The drain pops one reference per cycle, reads the drain copy at that index and
 multiplexes in the entry's tag and mask. A pop in cycle *p* drives the read
 address, which the macro captures at the end of *p*, and the word enters the
-output buffer one edge later. ``dr_ready`` goes only to a register, so the pop
-logic cannot count on a transfer in the cycle in which it pops. It pops only
+output buffer one edge later. ``dr_ready`` steers only the output buffer's
+head advance and count, at the transfer edge. The pop logic reads the count
+register and never ``dr_ready``, so it cannot count on a transfer in the cycle
+in which it pops. It pops only
 when the stores in the buffer plus the one in the read stage are fewer than
 three, and the buffer therefore holds three stores. With two, the steady state
 of one store showing and one in the read stage would block every third pop,
@@ -268,11 +280,13 @@ never compares sequence numbers across banks. This removes the one-cycle loop
 of picking the oldest committed head among four banks, and leaves a queue
 pointer in its place.
 
-After its drain transfer an entry is marked ``draining``. It is never drained
-again, but it still takes part in searches until every load that was already
-past its port has compared, and it is then released by a small per-entry
-counter. The interface gives the exact cycles of this hand-off, including the
-cycle from which the L1 must show the store.
+After its drain transfer in cycle *T* an entry is marked ``draining``. It is
+never drained again, but it stays searchable for every load taken up to *T+2*,
+and a small per-entry counter releases it at the end of *T+4*. The counter
+starts at the transfer, which can come long after the pop when ``dr_ready`` is
+low, so each store in the output buffer carries its entry index back to its
+bank. The interface gives the cycles of this hand-off at the ports, including
+the cycle from which the L1 must show the store.
 
 A flush removes every uncommitted store at or after its sequence number. The
 flush register sits next to the commit registers. In the next cycle it drops a
@@ -286,12 +300,20 @@ Dispatch credits
 ----------------
 
 A credit stands for one entry, and the pool holds ``4*ENTRIES``. The core takes
-credits at dispatch and returns the ones that it still owns when it flushes.
-The queue owns a credit from the ``ST_WRITTEN`` response until the entry is
-released or removed. ``stq_credit`` keeps the pool in one register. Each bank
-reports the entries that it released or removed, their number is registered as
-a popcount, and the pool adds it in the following cycle. ``disp_credits`` is the
-pool registered once more, so the output comes from a flip-flop near its pins.
+credits at dispatch. The queue owns a credit from the edge at which its store
+is written (edge *s+1* for a store taken in cycle *s*, the edge that also
+registers the ``ST_WRITTEN`` response) until the entry is released or removed.
+At a flush, the core settles each flushed part by the response to its last
+presentation, and waits for that response if it is still outstanding. A part
+answered with a replay or ``ST_DROPPED`` gets its credit back from the core
+once the core has seen that answer, and a part that was never presented gets
+it back at the flush. For a part answered ``ST_WRITTEN`` the core returns
+nothing, because the flush removes the entry and the queue returns the credit.
+
+``stq_credit`` keeps the pool in one register. Each bank reports the entries
+that it released or removed, their number is registered as a popcount, and the
+pool adds it in the following cycle. ``disp_credits`` is the pool registered
+once more, so the output comes from a flip-flop near its pins.
 Credits bound the entries in use but do not reserve space in a bank, which is
 why ``ST_REPLAY_FULL`` exists.
 
@@ -389,15 +411,15 @@ comes from the north.
      y (um)
      178 +----+---------------------------+---------------+
          |    | control strip, north pins |               |
-     156 |    +---------------------------+     notch     |
+     155 |    +---------------------------+     notch     |
          |    | Fw Fw    bank 3     Dr Dr |               |
      107 |    +---------------------------+-------+-------+
          | L  | Fw Fw    bank 2             Dr Dr |   Q   |
       73 |    +-----------------------------------+       |
          |    | Fw Fw    bank 1             Dr Dr |   Q   |
-      39 |    +-----------------------------------+       |
+      40 |    +-----------------------------------+       |
          |    | Fw Fw    bank 0             Dr Dr |   Q   |
-       5 +----+-----------------------------------+-------+
+       6 +----+-----------------------------------+-------+
          | south band: store ports, drain output          |
        0 +------------------------------------------------+
          0   12                                  132    142  x (um)
@@ -468,19 +490,19 @@ at 89.7 um.
    * - forwarding, low
      - R0
      - 17.0 to 23.1
-     - 13.6 to 30.4
+     - 14.6 to 31.4
    * - forwarding, high
      - R0
      - 28.1 to 34.2
-     - 13.6 to 30.4
+     - 14.6 to 31.4
    * - drain, low
      - MY
      - 109.8 to 115.9
-     - 13.6 to 30.4
+     - 14.6 to 31.4
    * - drain, high
      - MY
      - 120.9 to 127.0
-     - 13.6 to 30.4
+     - 14.6 to 31.4
 
 Pins
 ~~~~
@@ -665,26 +687,27 @@ estimate:
      - 2,200 um² over 178 um, so 12 um wide
    * - south band
      - 2 store request registers of 136 bits, 2 response queues of 4 x 12
-       bits, drain output buffer of 2 x 119 bits, about 370 um² of cells
-     - 740 um² over 142 um, so 5 um tall
+       bits, drain output buffer of 3 x 124 bits (address, mask, data, perr,
+       valid and the 5-bit entry index), about 440 um² of cells
+     - 880 um² over 142 um, so 6.2 um tall
    * - drain-order queue
      - 96 references of 7 bits with four write ports, about 490 um² of cells
      - 980 um² over banks 0 to 2, so 10 um wide
 
 Banks 0 to 2 share the full-width part above the south band. Its top is at
-0.6 x 178 = 106.8 um, so each stripe is (106.8 - 5) / 3 = 33.9 um tall. Their
+0.6 x 178 = 106.8 um, so each stripe is (106.8 - 6.2) / 3 = 33.5 um tall. Their
 logic runs from the load band to the drain-order queue, 142 - 12 - 10 = 120 um,
-which gives 120 x 33.9 = 4,070 um² per bank.
+which gives 120 x 33.5 = 4,020 um² per bank.
 
 Bank 3 spans from the load band to the notch, (2/3) x 142 - 12 = 82.7 um. For
-the same area it needs 4,070 / 82.7 = 49.3 um, so it runs from 106.8 to 156.1
-um. That leaves a strip 21.9 um tall above it for the register slice, the
+the same area it needs 4,020 / 82.7 = 48.6 um, so it runs from 106.8 to 155.4
+um. That leaves a strip 22.6 um tall above it for the register slice, the
 commit and flush registers and the credit pool. These need about 800 um² at
-50%, against the 1,810 um² of the strip, so the strip also takes the clock
+50%, against the 1,870 um² of the strip, so the strip also takes the clock
 root and the north pins' buffers.
 
-The stripes are 33.9 um tall and the macros 16.8 um, so 8.5 um of rows remain
-above and below each macro in banks 0 to 2, and 16.2 um in bank 3.
+The stripes are 33.5 um tall and the macros 16.8 um, so 8.4 um of rows remain
+above and below each macro in banks 0 to 2, and 15.9 um in bank 3.
 
 Stage budgets
 ~~~~~~~~~~~~~
@@ -794,8 +817,12 @@ this much inside the block:
 
 Every input goes straight into a port register and every output comes straight
 from one, so each of these paths is a buffer and a wire. The registers sit in
-the bands next to their pins. The reset inputs go to their synchronizers and
-are bounded by a maximum delay of one ``clk`` period.
+the bands next to their pins. ``dr_ready`` is the one exception. It must act at
+the transfer edge itself, so it drives the head advance and count of the drain
+output buffer, about 120 to 370 flip-flop inputs in the south band. That is a
+buffer tree and a short wire, which should fit the 586 ps, but it has not been
+timed yet. The reset inputs go to their synchronizers and are bounded by a
+maximum delay of one ``clk`` period.
 
 
 Late kit update
@@ -893,7 +920,7 @@ testbench as follows.
      - ``+test=credits``
    * - eight committed stores drained back to back, with one cycle of
        ``dr_ready`` low
-     - ``+test=backpressure``, ``+test=workload``
+     - ``+test=handoff``, ``+test=workload``
    * - reuse guard and hand-off after a drain
      - ``+test=handoff``
    * - ``ST_REPLAY_FULL`` and the core's flush
