@@ -1,4 +1,4 @@
-// Store queue top level: reset synchronizers and the wiring of the units
+// Store queue top level, with the reset synchronizers and the wiring of the units
 module stq
   import stq_pkg::*;
 (
@@ -8,8 +8,8 @@ module stq
   input  logic        aresetn,
   input  logic        scan_en,
   input  logic        scan_mode,
-  input  logic [15:0] scan_in,
-  output logic [15:0] scan_out,
+  input  logic [SCAN_CHAINS-1:0] scan_in,
+  output logic [SCAN_CHAINS-1:0] scan_out,
 
   input  logic        ld0_req_valid,
   output logic        ld0_req_ready,
@@ -110,7 +110,7 @@ module stq
 
   // scan_in has no load before the chains are stitched
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [15:0] scan_in_unused;
+  logic [SCAN_CHAINS-1:0] scan_in_unused;
   assign scan_in_unused = scan_in;
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -381,9 +381,7 @@ module stq
   logic [BANKS-1:0][ENTRIES-1:0]  freed;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    stq_bank #(
-      .BANK (b)
-    ) u_bank (
+    stq_bank u_bank (
       .clk           (clk),
       .rst           (core_reset),
       .scan_en       (scan_en),

@@ -15,9 +15,11 @@ module stq_load_arb
 );
 
   logic [LOAD_PORTS-1:0][BANK_W-1:0] load_bank;
+  logic [LOAD_PORTS-1:0][TAG_W-1:0]  load_tag;
 
-  for (genvar p = 0; p < LOAD_PORTS; p++) begin : g_bank
+  for (genvar p = 0; p < LOAD_PORTS; p++) begin : g_split
     assign load_bank[p] = load_addr[p][BANK_W-1:0];
+    assign load_tag[p] = load_addr[p][ADDR_W-1:BANK_W];
   end
 
   // Port p beats port q when its load is older, the lower port winning a tie.
@@ -51,7 +53,7 @@ module stq_load_arb
       for (int p = 0; p < LOAD_PORTS; p++) begin
         if (load_grant[p] && (load_bank[p] == BANK_W'(b))) begin
           search_valid[b] = 1'b1;
-          search_tag[b] = search_tag[b] | load_addr[p][ADDR_W-1:BANK_W];
+          search_tag[b] = search_tag[b] | load_tag[p];
           search_mask[b] = search_mask[b] | load_mask[p];
           search_seq[b] = search_seq[b] | load_seq[p];
         end

@@ -173,7 +173,7 @@ module stq_load_port
     end
   end
 
-  // result queue: head register plus a ring of RING entries
+  // result queue, head register plus a ring
   logic [RING-1:0][RESULT_W-1:0] ring;
   logic [RING_W-1:0]             ring_read;
   logic [RING_W-1:0]             ring_write;

@@ -2,7 +2,7 @@
 package stq_pkg;
 
   // sizes
-  localparam int ENTRIES = 24;
+  localparam int ENTRIES = 16;
   localparam int BANKS = 4;
   localparam int LOAD_PORTS = 3;
   localparam int STORE_PORTS = 2;

@@ -9,16 +9,16 @@ module stq_reset_sync (
   logic stage1;
   logic stage2;
 
+  // Both stages clear at once, so that the domain is already in reset at the
+  // first edge after the port falls.
   always_ff @(posedge clk or negedge reset_n_in) begin
     if (!reset_n_in) begin
       stage1 <= 1'b0;
+      stage2 <= 1'b0;
     end else begin
       stage1 <= 1'b1;
+      stage2 <= stage1;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    stage2 <= stage1;
   end
 
   // In scan mode the port drives the reset directly, so the tester controls it.

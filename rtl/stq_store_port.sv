@@ -86,7 +86,7 @@ module stq_store_port
     end
   end
 
-  // response queue: head register plus a ring of RING entries
+  // response queue, head register plus a ring
   logic [RESPONSE_W-1:0]           response;
   logic [RING-1:0][RESPONSE_W-1:0] ring;
   logic [RING_W-1:0]               ring_read;
