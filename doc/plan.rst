@@ -151,9 +151,10 @@ Every module lives in its own file under ``rtl/``, and the parameters live in
      - two-flop synchronizer and reset synchronizer wrappers
 
 Datapath flip-flops have no reset. Control flip-flops use a synchronous reset,
-because ASAP7 has no scan flip-flop with an asynchronous one. Only the first
-stages of the reset synchronizers reset asynchronously, and they stay out of
-the scan chains.
+because ASAP7 has no scan flip-flop with an asynchronous one. Only the two
+flip-flops of each reset synchronizer reset asynchronously, and they stay out
+of the scan chains. Both clear at once, so a domain is already in reset at the
+first edge after its reset port falls.
 
 
 Load search
@@ -359,7 +360,7 @@ Clocks, resets and test
 The modes are ``func`` and ``shift``. Each clock domain has its own active-low
 reset, ``rst_n`` for ``clk`` and ``aresetn`` for ``aclk``. Both are synchronized
 into both domains, so there are four reset synchronizers, each of two
-flip-flops with an asynchronous first stage. ``scan_mode`` bypasses them. Every
+flip-flops with an asynchronous reset. ``scan_mode`` bypasses them. Every
 port's ready is low while the logic behind it is in reset.
 
 Clock gates sit per entry (allocation), per pipeline stage and per counter
@@ -367,7 +368,7 @@ group. Each is a ``stq_clock_gate`` whose test enable is ``scan_en``.
 
 Full scan has 16 chains. Chains 0 to 14 run from ``scan_in[14:0]`` to
 ``scan_out[14:0]`` on ``clk``, and chain 15 runs on ``aclk``. The flow swaps
-every flip-flop except the synchronizers' first stages for its scan twin and
+every flip-flop except the reset synchronizers' for its scan twin and
 stitches the chains by location after global placement, in each domain. At
 the first estimate of about 12,700 flip-flops on ``clk``, a ``clk`` chain holds
 about 850, and the ``aclk`` chain holds the few hundred flip-flops of the AXI

@@ -28,7 +28,6 @@ package stq_core_pkg;
   } flight_t;
 
   class stq_core;
-
     // Traffic shape
     int load_pct;
     int store_pct;

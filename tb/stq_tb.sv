@@ -711,6 +711,10 @@ module stq_tb;
       if (!slave_busy && acycle >= idle_from && !(s_axi_awready && s_axi_wready && s_axi_arready))
         fail($sformatf("AXI readies %0d%0d%0d with no access in progress", s_axi_awready, s_axi_wready,
                        s_axi_arready));
+      if (b_seen && !b_done && (!s_axi_bvalid || s_axi_bresp != b_resp))
+        fail("s_axi_bvalid or s_axi_bresp changed before the B transfer");
+      if (r_seen && !r_done && (!s_axi_rvalid || s_axi_rresp != r_resp || s_axi_rdata != r_data))
+        fail("s_axi_rvalid, s_axi_rresp or s_axi_rdata changed before the R transfer");
     end
     if (!rst_n || rst_fell) begin
       rst_low_seen[acycle] = 1;
@@ -1838,9 +1842,50 @@ module stq_tb;
         for (int b = 0; b < BANKS; b++)
           expect_load(b % LOAD_PORTS, taken[b][m], LD_FWD, {32'(b), 32'(m)},
                       $sformatf("youngest of %0d older stores in bank %0d", m + 1, b));
+
       put_flush(10'd600);
       next();
-      settle("age matrix");
+      settle("age matrix, entries in order");
+
+      // Older stores presented late. Each bank holds stores whose seqs fall with the entry index.
+      // Step k frees entry k, the youngest, and writes there a store older than all the others,
+      // so that its age bits are set against every younger entry above it. A load then has to
+      // find entry k+1 the youngest.
+      for (int k = 0; k < ENTRIES; k++) begin
+        for (int pair = 0; pair < 2; pair++) begin
+          d_take = 2;
+          for (int p = 0; p < STORE_PORTS; p++)
+            void'(put_store(p, {43'h4_1000, 2'(2 * pair + p)}, 8'hFF, {32'(2 * pair + p), 32'(700 - 2 * k)},
+                            10'(700 - 2 * k)));
+          next();
+        end
+      end
+      idle(3);
+      for (int k = 0; k < ENTRIES - 1; k++) begin
+        put_flush(10'(700 - 2 * k));
+        next();
+        idle(6);
+        for (int pair = 0; pair < 2; pair++) begin
+          d_take = 2;
+          for (int p = 0; p < STORE_PORTS; p++)
+            void'(put_store(p, {43'h4_1000, 2'(2 * pair + p)}, 8'hFF, {32'(2 * pair + p), 32'(600 - 2 * k)},
+                            10'(600 - 2 * k)));
+          next();
+        end
+        for (int b = 0; b < BANKS; b++) begin
+          taken[b][k] = put_load(b % LOAD_PORTS, {43'h4_1000, 2'(b)}, 8'hFF, 10'(700 - 2 * (k + 1) + 1));
+          if (b % LOAD_PORTS == LOAD_PORTS - 1 || b == BANKS - 1)
+            next();
+        end
+      end
+      for (int k = 0; k < ENTRIES - 1; k++)
+        for (int b = 0; b < BANKS; b++)
+          expect_load(b % LOAD_PORTS, taken[b][k], LD_FWD, {32'(b), 32'(700 - 2 * (k + 1))},
+                      $sformatf("entry %0d youngest in bank %0d above %0d older stores written late", k + 1, b,
+                                k + 1));
+      put_flush(10'(600 - 2 * (ENTRIES - 2)));
+      next();
+      settle("age matrix, older stores late");
     end
 
     // partial cover, and the youngest older store
