@@ -1,0 +1,57 @@
+# stq physical flow settings, by stage (lengths in um)
+
+# Floorplan
+set utilization 0.50
+set aspect_ratio 1.25
+set notch_width_fraction [expr {1.0 / 3}]
+set notch_height_fraction 0.4
+set core_margin 1.08
+set west_band 10.8
+set macro_halo 1.08
+set macro_channel 5.4
+set tap_distance 25
+
+# Register file instances, by bank, copy (forwarding or drain) and half (low or high word)
+set macro_master fakeregfile_32x46
+set macro_name_pattern {g_bank\[(\d)\]\.u_bank\.u_(fwd|drain)_(low|high)\.u_macro}
+
+# Pins
+set west_pin_layer M4
+set edge_pin_layer M5
+
+# Power grid
+set supply_layers {M1 M2 M5 M6 M7 M8 M9}
+set supply_pin_layer M9
+
+# Timing
+# The Vt flavours are those that synthesis maps to.
+set vt_flavours {LVT RVT SLVT}
+set flow_sdc_files {flow/sdc/stq_func.sdc flow/sdc/stq_scan.sdc}
+# Synthesis keeps off the scan flops, but after the swap the resizer may size them like any other cell.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
+proc corner_libraries {corner} {
+    set libraries {}
+    foreach vt $::vt_flavours {
+        foreach file [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                OA_${vt}_${corner}_nldm_211120.lib.gz SEQ_${vt}_${corner}_nldm_220123.lib \
+                SIMPLE_${vt}_${corner}_nldm_211120.lib.gz] {
+            lappend libraries $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$file
+        }
+    }
+    lappend libraries $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+    return $libraries
+}
+
+# Scan
+# Flattened names of the reset synchronizers' flops (both stages reset asynchronously) and of the first
+# stages of the two-flop synchronizers
+set reset_sync_pattern {(^|\.)u_\w*reset\w*\.stage[12]\$}
+set sync_first_stage_pattern {(^|\.)u_\w*_sync\.stage1\$}
+
+# Placement
+set place_density 0.60
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+set clock_min_routing_layer M4
