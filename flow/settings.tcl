@@ -6,9 +6,11 @@ set aspect_ratio 1.25
 set notch_width_fraction [expr {1.0 / 3}]
 set notch_height_fraction 0.4
 set core_margin 1.08
+# Rows kept between the west edge and the forwarding copies, for the load ports' registers and result queues
 set west_band 10.8
 set macro_halo 1.08
 set macro_channel 5.4
+# Taps 25 um apart keep every cell well inside the kit's 30 um.
 set tap_distance 25
 
 # Register file instances, by bank, copy (forwarding or drain) and half (low or high word)
@@ -19,7 +21,7 @@ set macro_name_pattern {g_bank\[(\d)\]\.u_bank\.u_(fwd|drain)_(low|high)\.u_macr
 set west_pin_layer M4
 set edge_pin_layer M5
 
-# Power grid
+# Power grid, by the layers of its rails and straps
 set supply_layers {M1 M2 M5 M6 M7 M8 M9}
 set supply_pin_layer M9
 

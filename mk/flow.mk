@@ -41,7 +41,7 @@ endef
 # Synthesis
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 
-$(FLOW_BUILD)/1_synth.sha256: $(RTL_FILES) flow/config.mk flow/sdc/stq_func.sdc FORCE
+$(FLOW_BUILD)/1_synth.sha256: $(RTL_FILES) flow/config.mk FORCE
 	$(stamp)
 
 $(FLOW_BUILD)/1_synth.odb: $(FLOW_BUILD)/1_synth.sha256

@@ -1,4 +1,4 @@
-# Floorplan: L outline, bank stripes, register files, notch, pins and taps
+# stq floorplan on the L outline
 source flow/settings.tcl
 set build $::env(FLOW_BUILD)
 set_thread_count $::env(FLOW_THREADS)

@@ -1,4 +1,4 @@
-# Power grid: M1 and M2 rails, M5 and M6 straps, sparse M7 joining M6 to M8, M8 and M9 mesh
+# stq power grid
 source flow/settings.tcl
 set build $::env(FLOW_BUILD)
 set_thread_count $::env(FLOW_THREADS)

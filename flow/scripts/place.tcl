@@ -1,4 +1,4 @@
-# Placement: global, scan stitching, repair, detailed, and slow-corner timing
+# stq placement
 source flow/settings.tcl
 set build $::env(FLOW_BUILD)
 set reports $::env(FLOW_REPORTS)

@@ -1,4 +1,4 @@
-# Scan: every flop becomes its scan twin, except the asynchronously reset flops of the reset synchronizers
+# Scan flops in place of plain ones
 source flow/settings.tcl
 set build $::env(FLOW_BUILD)
 set_thread_count $::env(FLOW_THREADS)
@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
 foreach inst $kept {
     set name [string map {\\ {}} [$inst getName]]
     if {![string match DFFASRHQN* [[$inst getMaster] getName]] || ![regexp $reset_sync_pattern $name]} {
-        error "flop $name ([[$inst getMaster] getName]) has no scan twin and is no reset synchronizer's"
+        error "flop $name ([[$inst getMaster] getName]) has no scan twin and is not in a reset synchronizer"
     }
 }
 global_connect

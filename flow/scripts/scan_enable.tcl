@@ -1,7 +1,8 @@
 # Buffer tree for the scan enable
-# The resizer buffers a net of this fanout (every scan flop and clock gate) as a chain more than 40 buffers
-# deep. We build the tree instead: loads are cut by location into clusters of 20, each cluster gets a buffer
-# at its centre, and the buffers are clustered again by 8 until the port drives few enough of them.
+# The resizer buffers a net of this fanout (every scan flop and clock gate) as a chain, which brought the
+# enable to the far flops 2.3 ns after the clock. We build the tree instead: loads are cut by location into
+# clusters of 20, each cluster gets a buffer at its centre, and the buffers are clustered again by 8 until the
+# port drives few enough of them.
 set block [ord::get_db_block]
 set leaf_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
 set trunk_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]

@@ -1,4 +1,4 @@
-# Scan chains by location: 15 on clk (scan_in[14:0] to scan_out[14:0]) and one on aclk (scan_in[15] to scan_out[15])
+# Scan chains, stitched by location
 set block [ord::get_db_block]
 
 # Clock of each scan flop

@@ -81,8 +81,8 @@ set_false_path -hold -from [get_ports {rst_n aresetn}]
 
 # Crossing between clk and aclk
 # The register slice crosses by a toggle request and acknowledge through two-flop synchronizers, with address, data
-# and read value held stable until the far side has seen the toggle. The held buses must settle within one core period,
-# the shortest time before a synchronized toggle can sample them.
+# and read value held stable until the far side has seen the toggle. A toggle takes at least one period of the
+# receiving clock to pass its synchronizer, so the held buses are bounded by one core period, the shorter of the two.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks aclk]
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks aclk] -to [get_clocks clk]
 # The two clocks have no phase relation, so a hold check between them means nothing.

@@ -1,0 +1,75 @@
+Runs
+====
+
+One row per run that decided something. Timing is at SS 0.63 V 100 C with
+5% OCV (10% on the register files), 35 ps of clk uncertainty and ideal clocks
+before the clock tree. Area is the standard-cell area (scan flops included
+from placement on). Figures through the register files rest on their
+typical-only view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - ``model``
+     - model check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`model_check`
+   * - ``synth-e24``
+     - synthesis, 24 entries
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 10,719
+     - :doc:`first_placement`
+   * - ``synth-e16``
+     - synthesis, 16 entries
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,764
+     - :doc:`first_placement`
+   * - ``place-e16-td``
+     - placement, timing-driven
+     - +99.1
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - not recorded
+     - :doc:`first_placement`
+   * - ``place-e16-wl``
+     - placement, wire length, setup repair
+     - -5.7
+     - -71.9
+     - not judged
+     - not routed
+     - not routed
+     - not recorded
+     - :doc:`first_placement`
+   * - ``place-e16``
+     - placement, 60 ps repair margin (kept)
+     - +57.4
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 52.4% of the L
+     - :doc:`first_placement`
