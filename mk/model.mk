@@ -31,3 +31,18 @@ model: model-tool
 model-tool:
 	@command -v rumur > /dev/null || { apt-get update && apt-get install -y rumur; }
 	@command -v rumur > /dev/null
+
+# The model check must reject a model with a known fault
+MODEL_CASE := $(MODEL_BUILD)/case_early_release
+
+.PHONY: model-case
+model-case: model-tool
+	@rm -rf $(MODEL_CASE) && mkdir -p $(MODEL_CASE)
+	@cp -r model $(MODEL_CASE)/
+	@patch -s -d $(MODEL_CASE) -p1 < tests/cases/model_early_release.patch
+	@if $(MAKE) --no-print-directory model MODEL_DIR=$(MODEL_CASE)/model MODEL_BUILD=$(MODEL_CASE)/build > $(MODEL_CASE).log 2>&1; then \
+		echo "model-case: the faulty model passed"; exit 1; \
+	else \
+		grep -m1 "load returned the wrong store" $(MODEL_CASE).log || { echo "model-case: failed for another reason, see $(MODEL_CASE).log"; exit 1; }; \
+		echo "model-case: the faulty model failed, as it should"; \
+	fi
