@@ -86,8 +86,8 @@ the tests are the testbench runs by their plusargs.
      - medium
      - First estimate of 142 by 178 um (48.8%). The first synthesis sets the
        box.
-     - ``make check-floorplan`` on the first placed design, die-area goal at
-       RTL freeze
+     - ``make check-floorplan`` in CI: 50.3% of the L on 138.7 by 172.8 um
+       (run ``place-e16``), die-area goal at RTL freeze
    * - 8
      - Banks 0 to 2 are 32 to 34 um tall. A stacked copy needs 33.6 um plus
        halos, and side by side the outer macro's pins sit 0.1 um from the inner
@@ -97,8 +97,9 @@ the tests are the testbench runs by their plusargs.
      - Macros stand upright (R0 or MY). Each pin edge faces the bank logic
        across at least 5 um of rows, and the two macros of a copy stand side by
        side with such a channel between them.
-     - ``make check-floorplan`` in CI (orientation, keep-outs), global route
-       of the first placement run with no overflow at the macro channels
+     - ``make check-floorplan`` in CI (orientation, keep-outs, 5 um pin
+       channels), global route with no overflow at the macro channels (not
+       run yet)
    * - 9
      - In the ASAP7 technology LEF, M6 and M8 both run horizontally, so the M6
        straps never cross M8. The M9 supply pins feed no cell, and the grid
@@ -106,8 +107,8 @@ the tests are the testbench runs by their plusargs.
      - medium
      - Sparse M7 straps join M6 to M8. Their tracks are counted against the
        west trunk.
-     - ``signoff run --only grid,ir`` on the first routed design, in its run
-       record
+     - ``signoff run --only grid,ir`` on the first routed design (not run
+       yet), and the connected-grid check of ``make ci-flow``
    * - 10
      - Bank 3 begins about 102 um above the south edge, so the wire from a
        store register is 130 to 250 um, not up to 120. With the comparison of
@@ -118,8 +119,9 @@ the tests are the testbench runs by their plusargs.
        entries in parallel, and the route only selects. A bank write register
        next to each bank is the fallback. The visibility rule moves with it,
        and the flush then also covers the register (second table, row 2).
-     - placed timing at SS in the first placement run, with the worst
-       allocation path in its run record
+     - placed timing at SS in run ``place-e16``: WNS +57.4 ps, the worst
+       path being the write stage into a drain copy, in the first placement
+       record
    * - none
      - The size ceiling of ``cells = 102000`` was read as doubling the
        planned size.

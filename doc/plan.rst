@@ -23,7 +23,7 @@ Organization
 ------------
 
 The queue has four banks of ``ENTRIES`` entries (24 planned, 16 to 32
-accepted). Address bits 4:3 choose the bank, so a store lives in the bank of its
+accepted, 16 set by the first synthesis). Address bits 4:3 choose the bank, so a store lives in the bank of its
 address and a load searches only that bank. Bits 47:5 are the 43-bit tag, and
 the byte mask stands for bits 2:0. Misaligned accesses are split by the core
 before they reach us. The two halves of a split store keep the sequence number
@@ -660,13 +660,21 @@ the first hold buffers (at most 768 inputs x 5 ``BUFx2``, about 1.3%).
 Synthesis sets the Vt mix at the same time, with SLVT at most 35% of the
 instances.
 
-.. note::
+The first synthesis (run ``synth-e24`` in the first placement record) gave
+79,616 standard cells at 24 entries per bank, 72,425 without buffers, with
+13,197 flip-flops and 10,719 um² of cells. The flip-flop count matches the
+estimate, but the gates came to about 1.7 times the estimate. One entry per
+bank costs about 2,700 cells, so 16 entries, the smallest that the
+specification accepts, come nearest 51,000. At 16 entries (run
+``synth-e16``) synthesis gives 58,286 standard cells, 53,173 without buffers,
+9,689 flip-flops and 7,764 um² of cells. ``ENTRIES`` is therefore 16, and the
+queue holds 64 stores.
 
-   Figures from the first synthesis run, to be filled in from that run: the
-   cell count (total, flip-flops, and without buffers), the cell area, the
-   entries per bank chosen to come nearest 51,000 cells, and the final outline.
-   The cell count and the final outline are set by that run, not by the
-   estimate above.
+With every flip-flop counted at the size of its scan twin the cells take
+8,470 um², and the macros 1,634 um². The floorplan stage sizes the box for 50%
+of the L from these figures: 138.7 by 172.8 um (1.246 times as tall as wide),
+with a notch of 46.2 by 69.1 um and an L of 20,099 um² of rows, which starts
+at 50.3%.
 
 Stripe heights
 ~~~~~~~~~~~~~~
@@ -709,6 +717,12 @@ root and the north pins' buffers.
 
 The stripes are 33.5 um tall and the macros 16.8 um, so 8.4 um of rows remain
 above and below each macro in banks 0 to 2, and 15.9 um in bank 3.
+
+These stripes are the first estimate on the 142 by 178 um box. On the final
+outline the floorplan stage (run ``place-e16``) starts the stripes at the
+core's south edge, since the south band is thin and the stripes only guide
+the macros. Banks 0 to 2 are 33.84 um tall and bank 3 runs from 102.6 to
+153.8 um, west of the notch.
 
 Stage budgets
 ~~~~~~~~~~~~~

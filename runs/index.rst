@@ -27,7 +27,7 @@ typical-only view and are estimates.
      - n/a
      - n/a
      - n/a
-     - :doc:`model_check`
+     - ``model_check.rst``
    * - ``synth-e24``
      - synthesis, 24 entries
      - n/a
@@ -36,7 +36,7 @@ typical-only view and are estimates.
      - n/a
      - n/a
      - 10,719
-     - :doc:`first_placement`
+     - ``first_placement.rst``
    * - ``synth-e16``
      - synthesis, 16 entries
      - n/a
@@ -45,7 +45,7 @@ typical-only view and are estimates.
      - n/a
      - n/a
      - 7,764
-     - :doc:`first_placement`
+     - ``first_placement.rst``
    * - ``place-e16-td``
      - placement, timing-driven
      - +99.1
@@ -54,7 +54,7 @@ typical-only view and are estimates.
      - not routed
      - not routed
      - not recorded
-     - :doc:`first_placement`
+     - ``first_placement.rst``
    * - ``place-e16-wl``
      - placement, wire length, setup repair
      - -5.7
@@ -63,7 +63,7 @@ typical-only view and are estimates.
      - not routed
      - not routed
      - not recorded
-     - :doc:`first_placement`
+     - ``first_placement.rst``
    * - ``place-e16``
      - placement, 60 ps repair margin (kept)
      - +57.4
@@ -72,4 +72,4 @@ typical-only view and are estimates.
      - not routed
      - not routed
      - 52.4% of the L
-     - :doc:`first_placement`
+     - ``first_placement.rst``
