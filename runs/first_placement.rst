@@ -179,6 +179,46 @@ Timing after placement
 The two tightest paths start at the store request registers and are set in
 the RTL, not by the placement.
 
+The worst path of run ``place-e16``, from its report (middle cut)::
+
+    Path Group: clk
+    Path Type: max
+    
+    Fanout    Cap   Slew  Delay   Time   Description
+    -------------------------------------------------------------------------
+                     0.0    0.0    0.0   clock clk (rise edge)
+                            0.0    0.0   clock network delay (ideal)
+                     0.0    0.0    0.0 ^ g_store[1].u_port.store_seq[3]$_DFF_P_/CLK (SDFHx2_ASAP7_75t_R)
+         2    4.2   57.1  107.3  107.3 v g_store[1].u_port.store_seq[3]$_DFF_P_/QN (SDFHx2_ASAP7_75t_R)
+                    57.1    0.2  107.5 v load_slew2932/A (BUFx12f_ASAP7_75t_R)
+    ...
+                    32.4    0.3  515.9 v _057099_/B (NOR3x2_ASAP7_75t_SL)
+         4   12.9  107.4   35.8  551.7 ^ _057099_/Y (NOR3x2_ASAP7_75t_SL)
+                   107.4    0.5  552.1 ^ load_slew2738/A (BUFx6f_ASAP7_75t_L)
+         5   12.2   34.2   39.5  591.7 ^ load_slew2738/Y (BUFx6f_ASAP7_75t_L)
+                    47.4   11.5  603.2 ^ _063802_/A (BUFx2_ASAP7_75t_L)
+        10   24.1  160.5   73.6  676.8 ^ _063802_/Y (BUFx2_ASAP7_75t_L)
+    ...
+                    27.7    2.2  957.1 v wire1413/A (BUFx4f_ASAP7_75t_L)
+         1    8.7   26.2   33.0  990.2 v wire1413/Y (BUFx4f_ASAP7_75t_L)
+                    32.3    6.8  997.0 v wire1412/A (BUFx3_ASAP7_75t_L)
+         1    6.0   24.0   35.4 1032.3 v wire1412/Y (BUFx3_ASAP7_75t_L)
+                    18.2    1.3 1033.6 v g_bank[2].u_bank.u_drain_high.u_macro/wdata_in[30] (fakeregfile_32x46)
+                                1033.6   data arrival time
+    
+                     0.0 1176.0 1176.0   clock clk (rise edge)
+                            0.0 1176.0   clock network delay (ideal)
+                          -35.0 1141.0   clock uncertainty
+                            0.0 1141.0   clock reconvergence pessimism
+                                1141.0 ^ g_bank[2].u_bank.u_drain_high.u_macro/wclk (fakeregfile_32x46)
+                          -50.0 1091.0   library setup time
+                                1091.0   data required time
+    -------------------------------------------------------------------------
+                                1091.0   data required time
+                                -1033.6   data arrival time
+    -------------------------------------------------------------------------
+                                  57.4   slack (MET)
+
 Write data select. From ``g_store[1].u_port.store_seq`` the path runs
 through the port-against-port sequence comparison of ``stq_store_route``
 (``port1_older``, then ``loser``, ``go`` and ``write_port[b]``), which ends
