@@ -23,3 +23,10 @@ model = ["model/fakeregfile_32x46.sv"]
 # Power from the sustained workload
 [power]
 workload = "test=workload"
+
+# Scan that the flow stitches
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flops for scan flops and stitches 16 chains by location after global placement"
