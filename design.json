@@ -5,6 +5,7 @@
     "rtl/stq_sync.sv",
     "rtl/stq_reset_sync.sv",
     "rtl/stq_clock_gate.sv",
+    "rtl/stq_out_queue.sv",
     "rtl/stq_sram_32x46.sv",
     "rtl/stq_load_port.sv",
     "rtl/stq_load_arb.sv",

@@ -38,8 +38,6 @@ module stq_drain
 );
 
   localparam int BUFFER = 3;
-  localparam int RING = BUFFER - 1;
-  localparam int RING_W = $clog2(RING);
   localparam int HOLD = 4;
   // address, mask, data, parity error, then the entry reference
   localparam int ITEM_W = ADDR_W + MASK_W + DATA_W + 1 + INDEX_W;
@@ -95,74 +93,26 @@ module stq_drain
   assign parity_bad = |(byte_parity(word) ^ drain_parity[read_bank]);
   assign item = {read_tag, read_bank, read_mask, word, parity_bad, read_index};
 
-  // output buffer, head register plus a ring
-  logic                      push;
-  logic [INDEX_W-1:0]        dr_index;
-  logic [RING-1:0][ITEM_W-1:0] ring;
-  logic [RING_W-1:0]         ring_read;
-  logic [RING_W-1:0]         ring_write;
-  logic [RING_W:0]           ring_count;
-  logic                      ring_empty;
-  logic                      head_free;
-  logic                      head_load;
-  logic                      ring_push;
-  logic                      ring_pop;
-  logic                      out_clk;
-  logic                      ring_clk;
+  // output buffer
+  logic [INDEX_W-1:0] dr_index;
+  logic [1:0]         queue_count;
 
-  assign push = read_valid;
-  assign ring_empty = (ring_count == '0);
-  assign head_free = !dr_valid || dr_ready;
-  assign head_load = head_free && (push || !ring_empty);
-  assign ring_push = push && !(head_free && ring_empty);
-  assign ring_pop = head_free && !ring_empty;
-  assign buffer_count = 3'(dr_valid) + 3'(ring_count);
+  assign buffer_count = 3'(queue_count);
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      dr_valid <= 1'b0;
-      ring_read <= '0;
-      ring_write <= '0;
-      ring_count <= '0;
-    end else begin
-      if (head_free) begin
-        dr_valid <= push || !ring_empty;
-      end
-      if (ring_pop) begin
-        ring_read <= (ring_read == RING_W'(RING - 1)) ? '0 : ring_read + 1'b1;
-      end
-      if (ring_push) begin
-        ring_write <= (ring_write == RING_W'(RING - 1)) ? '0 : ring_write + 1'b1;
-      end
-      ring_count <= ring_count + (RING_W + 1)'(ring_push) - (RING_W + 1)'(ring_pop);
-    end
-  end
-
-  stq_clock_gate u_out_gate (
+  stq_out_queue #(
+    .WIDTH (ITEM_W),
+    .DEPTH (BUFFER)
+  ) u_out_queue (
     .clk       (clk),
-    .enable    (head_load),
+    .rst       (rst),
     .scan_en   (scan_en),
-    .gated_clk (out_clk)
+    .push      (read_valid),
+    .item      (item),
+    .out_valid (dr_valid),
+    .out_ready (dr_ready),
+    .out_item  ({dr_addr, dr_mask, dr_data, dr_perr, dr_index}),
+    .count     (queue_count)
   );
-
-  always_ff @(posedge out_clk) begin
-    if (ring_empty) begin
-      {dr_addr, dr_mask, dr_data, dr_perr, dr_index} <= item;
-    end else begin
-      {dr_addr, dr_mask, dr_data, dr_perr, dr_index} <= ring[ring_read];
-    end
-  end
-
-  stq_clock_gate u_ring_gate (
-    .clk       (clk),
-    .enable    (ring_push),
-    .scan_en   (scan_en),
-    .gated_clk (ring_clk)
-  );
-
-  always_ff @(posedge ring_clk) begin
-    ring[ring_write] <= item;
-  end
 
   // The entry is released at the end of cycle T+4, once the last load that
   // must see it has compared.

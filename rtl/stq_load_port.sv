@@ -42,8 +42,6 @@ module stq_load_port
   output logic                         event_parity
 );
 
-  localparam int RING = RQ_DEPTH - 1;
-  localparam int RING_W = $clog2(RING);
   localparam int COUNT_W = $clog2(RQ_DEPTH + 1);
   localparam int RESULT_W = SEQ_W + 2 + DATA_W + 1;
 
@@ -173,70 +171,23 @@ module stq_load_port
     end
   end
 
-  // result queue, head register plus a ring
-  logic [RING-1:0][RESULT_W-1:0] ring;
-  logic [RING_W-1:0]             ring_read;
-  logic [RING_W-1:0]             ring_write;
-  logic [RING_W:0]               ring_count;
-  logic                          ring_empty;
-  logic                          head_free;
-  logic                          head_load;
-  logic                          ring_push;
-  logic                          ring_pop;
-  logic                          head_clk;
-  logic                          ring_clk;
-
-  assign ring_empty = (ring_count == '0);
-  assign head_free = !rsp_valid || rsp_ready;
-  assign head_load = head_free && (push || !ring_empty);
-  assign ring_push = push && !(head_free && ring_empty);
-  assign ring_pop = head_free && !ring_empty;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      rsp_valid <= 1'b0;
-      ring_read <= '0;
-      ring_write <= '0;
-      ring_count <= '0;
-    end else begin
-      if (head_free) begin
-        rsp_valid <= push || !ring_empty;
-      end
-      if (ring_pop) begin
-        ring_read <= (ring_read == RING_W'(RING - 1)) ? '0 : ring_read + 1'b1;
-      end
-      if (ring_push) begin
-        ring_write <= (ring_write == RING_W'(RING - 1)) ? '0 : ring_write + 1'b1;
-      end
-      ring_count <= ring_count + (RING_W + 1)'(ring_push) - (RING_W + 1)'(ring_pop);
-    end
-  end
-
-  stq_clock_gate u_head_gate (
+  // result queue
+  /* verilator lint_off PINCONNECTEMPTY */
+  stq_out_queue #(
+    .WIDTH (RESULT_W),
+    .DEPTH (RQ_DEPTH)
+  ) u_result_queue (
     .clk       (clk),
-    .enable    (head_load),
+    .rst       (rst),
     .scan_en   (scan_en),
-    .gated_clk (head_clk)
+    .push      (push),
+    .item      (result),
+    .out_valid (rsp_valid),
+    .out_ready (rsp_ready),
+    .out_item  ({rsp_seq, rsp_status, rsp_data, rsp_perr}),
+    .count     ()
   );
-
-  always_ff @(posedge head_clk) begin
-    if (ring_empty) begin
-      {rsp_seq, rsp_status, rsp_data, rsp_perr} <= result;
-    end else begin
-      {rsp_seq, rsp_status, rsp_data, rsp_perr} <= ring[ring_read];
-    end
-  end
-
-  stq_clock_gate u_ring_gate (
-    .clk       (clk),
-    .enable    (ring_push),
-    .scan_en   (scan_en),
-    .gated_clk (ring_clk)
-  );
-
-  always_ff @(posedge ring_clk) begin
-    ring[ring_write] <= result;
-  end
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // ready counts loads taken and not yet handed over
   logic [COUNT_W-1:0] count;

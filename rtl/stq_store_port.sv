@@ -35,8 +35,6 @@ module stq_store_port
   output logic              event_replay_full
 );
 
-  localparam int RING = SQ_DEPTH - 1;
-  localparam int RING_W = $clog2(RING);
   localparam int COUNT_W = $clog2(SQ_DEPTH + 1);
   localparam int RESPONSE_W = SEQ_W + 2;
 
@@ -86,72 +84,27 @@ module stq_store_port
     end
   end
 
-  // response queue, head register plus a ring
-  logic [RESPONSE_W-1:0]           response;
-  logic [RING-1:0][RESPONSE_W-1:0] ring;
-  logic [RING_W-1:0]               ring_read;
-  logic [RING_W-1:0]               ring_write;
-  logic [RING_W:0]                 ring_count;
-  logic                            ring_empty;
-  logic                            head_free;
-  logic                            head_load;
-  logic                            ring_push;
-  logic                            ring_pop;
-  logic                            head_clk;
-  logic                            ring_clk;
+  // response queue
+  logic [RESPONSE_W-1:0] response;
 
   assign response = {store_seq, store_status};
-  assign ring_empty = (ring_count == '0);
-  assign head_free = !rsp_valid || rsp_ready;
-  assign head_load = head_free && (push || !ring_empty);
-  assign ring_push = push && !(head_free && ring_empty);
-  assign ring_pop = head_free && !ring_empty;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      rsp_valid <= 1'b0;
-      ring_read <= '0;
-      ring_write <= '0;
-      ring_count <= '0;
-    end else begin
-      if (head_free) begin
-        rsp_valid <= push || !ring_empty;
-      end
-      if (ring_pop) begin
-        ring_read <= (ring_read == RING_W'(RING - 1)) ? '0 : ring_read + 1'b1;
-      end
-      if (ring_push) begin
-        ring_write <= (ring_write == RING_W'(RING - 1)) ? '0 : ring_write + 1'b1;
-      end
-      ring_count <= ring_count + (RING_W + 1)'(ring_push) - (RING_W + 1)'(ring_pop);
-    end
-  end
-
-  stq_clock_gate u_head_gate (
+  /* verilator lint_off PINCONNECTEMPTY */
+  stq_out_queue #(
+    .WIDTH (RESPONSE_W),
+    .DEPTH (SQ_DEPTH)
+  ) u_response_queue (
     .clk       (clk),
-    .enable    (head_load),
+    .rst       (rst),
     .scan_en   (scan_en),
-    .gated_clk (head_clk)
+    .push      (push),
+    .item      (response),
+    .out_valid (rsp_valid),
+    .out_ready (rsp_ready),
+    .out_item  ({rsp_seq, rsp_status}),
+    .count     ()
   );
-
-  always_ff @(posedge head_clk) begin
-    if (ring_empty) begin
-      {rsp_seq, rsp_status} <= response;
-    end else begin
-      {rsp_seq, rsp_status} <= ring[ring_read];
-    end
-  end
-
-  stq_clock_gate u_ring_gate (
-    .clk       (clk),
-    .enable    (ring_push),
-    .scan_en   (scan_en),
-    .gated_clk (ring_clk)
-  );
-
-  always_ff @(posedge ring_clk) begin
-    ring[ring_write] <= response;
-  end
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // ready counts stores taken and not yet handed over
   logic [COUNT_W-1:0] count;
