@@ -276,6 +276,15 @@ The times below come from runs on a machine shared with other jobs.
    * - Bad inputs
      - about 110 s
 
+After the output queue was shared
+---------------------------------
+
+The load ports, the store ports and the drain now share one output-queue
+module, with the same behaviour at the ports. The CI run in a clean clone
+(run ``place-e16q``, 17.7 minutes for all of ``make ci``) gave 58,103
+standard cells (53,119 without buffers, 14.6% SLVT), 50.2% of the L at the
+start and 52.3% after placement, and a placed WNS of +58.5 ps with TNS 0.
+
 Not checked
 -----------
 

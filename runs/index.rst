@@ -73,3 +73,30 @@ typical-only view and are estimates.
      - not routed
      - 52.4% of the L
      - ``first_placement.rst``
+   * - ``synth-e16q``
+     - synthesis, 16 entries, shared output queue
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,753
+     - ``first_placement.rst``
+   * - ``place-e16q``
+     - placement, as ``place-e16`` (CI, clean clone)
+     - +58.5
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 52.3% of the L
+     - ``first_placement.rst``
+   * - ``cts-1``
+     - clock tree, setup repair, global route (hold repair stopped)
+     - -204.9 at global route, +0.2 after setup repair
+     - -29,017 at global route
+     - -105.3 (SS), -59.8 (FF)
+     - 0 on every layer
+     - not routed
+     - not recorded
+     - ``first_clock_tree.rst``
