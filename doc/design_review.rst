@@ -243,3 +243,64 @@ plan or the interface.
        only checks that the store at the head of the drain order is presented
        within six cycles of its push, so the tighter bound of the first three
        stores is not yet checked.
+
+A later reading of the plan followed the core's side of each rule and worked
+three more cases through it in port cycles. Two were open in the interface and
+are now rules that bind the core, which the testbench's core model follows.
+The third is row 1 of the table above at one more timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The core has dispatched ``CREDITS`` stores with one credit each and
+       committed none. The oldest store X then turns out to cross a
+       doubleword and needs a second credit. Every other credit belongs to a
+       younger store, which gives it back only after it commits and drains,
+       and none can commit before X. X cannot commit until both parts are
+       written, and no ``ST_REPLAY_FULL`` comes back, so the flush rule for a
+       full bank never applies and the core stops.
+     - high
+     - When the oldest uncommitted store waits for its second credit and none
+       is free, the core flushes every younger instruction. It may first let
+       committed stores drain, and it takes that credit before it dispatches
+       another store. The message model now splits stores after dispatch, and
+       without this flush it fails its liveness check.
+     - ``+test=credits`` (X and the younger stores hold every credit, the
+       flush, X's second part written and drained, and the core model with
+       splits found up to 60 cycles after dispatch), message model
+   * - 2
+     - Store S drains in cycle T. Load L is offered to the L1 and to ``ld0``
+       in T-1, and the L1 answers at once with data from before S.
+       ``ld0_req_ready`` is 0 because the result queue is full, and the port
+       takes L in T+3. L compares in T+5, after S was released at the end of
+       T+4, so it gets ``LD_MISS`` and the core uses the stale L1 data. The
+       interface counted the hand-off from the transfer for the queue and from
+       the cycle of service for the L1, and never tied the two together.
+     - high
+     - The core uses an L1 read made in the cycle of the load's transfer or
+       later, and reads the L1 again if it served the load before. The
+       interface states this in its section Drain.
+     - ``+test=handoff`` (a load held at a full ``ld0`` and taken in T to
+       T+4, ``LD_MISS`` from T+3 with the new value from the L1). In every
+       run the core model reads its L1 in the cycle of the transfer and checks
+       each ``LD_MISS`` against the drained stores.
+   * - none
+     - Store X got ``ST_REPLAY_BANK``, is taken again in T-1 and written at
+       edge T, and the flush of X is taken in T. The core sees the new
+       ``ST_WRITTEN`` only in T+1. A core that returns the credit of a flushed
+       store whose last response seen was a replay returns it in T, and the
+       queue returns it again when it removes the entry.
+     - not a fault
+     - Left unchanged. The core settles the credit by the response to the last
+       presentation, which is outstanding at the flush, so on ``ST_WRITTEN``
+       only the queue returns it.
+     - ``+test=credits`` (this timing, once with the response held back by
+       ``st1_rsp_ready`` and once with a core that returns the credit at the
+       flush, which sets ``ERR.credit_overrun``)

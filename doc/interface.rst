@@ -62,7 +62,7 @@ Parameters and codes
 --------------------
 
 The parameters live in the package ``stq_pkg``. A testbench must not assume
-24 entries: ``ENTRIES`` may move within 16 to 32, and the ID register reports
+16 entries: ``ENTRIES`` may move within 16 to 32, and the ID register reports
 it.
 
 .. list-table::
@@ -73,7 +73,7 @@ it.
      - Value
      - Meaning
    * - ``ENTRIES``
-     - 24
+     - 16
      - entries per bank
    * - ``BANKS``
      - 4
@@ -107,7 +107,7 @@ it.
      - cycles for which a freed entry is not written again
    * - ``CREDITS``
      - 4 x ``ENTRIES``
-     - dispatch credits (96 at 24 entries)
+     - dispatch credits (64 at 16 entries)
    * - ``SCAN_CHAINS``
      - 16
      - scan chains
@@ -711,6 +711,15 @@ while after the transfer. For a drain transfer in cycle *T*:
      - The entry can be written again at this edge, by a store taken in cycle
        *T+7*.
 
+The queue counts these cycles from the transfer of a load on ``ldN_req``, and
+the L1 from the cycle in which it serves the load. The core must therefore use
+an L1 read made in the cycle of the load's transfer or later. A load can wait
+at its port while ``ldN_req_ready`` is 0, or come back after
+``LD_REPLAY_BANK``, and a store can drain in the meantime. If the L1 served the
+load before its transfer, the core reads the L1 again. For example, with the
+drain transfer in cycle *T*, a load first offered in *T-1* and taken in *T+3*
+gets ``LD_MISS``, and an L1 read in *T-1* does not show the store yet.
+
 
 Dispatch credits
 ----------------
@@ -734,6 +743,17 @@ the flush is taken, the core waits for it.
 * ``ST_REPLAY_BANK``, ``ST_REPLAY_FULL`` or ``ST_DROPPED``: the core returns
   the credit on ``disp_return`` after it has seen that response.
 * Never presented: the core returns the credit at the flush.
+
+A store that crosses a doubleword takes its second credit when the core splits
+it, which can be long after dispatch. By then the younger stores may hold every
+other credit, and they cannot commit before the split store. When the oldest
+store that the core has not committed waits for its second credit and no credit
+is free, the core must flush every younger instruction (``rob_flush_seq`` one
+past the store's sequence number). It may first wait for committed stores to
+drain, because their credits come back by themselves, but it must not wait for
+credits that younger stores hold. The flushed stores give their credits back
+by the rules above, and the core takes the second credit of the oldest store
+before it dispatches another store.
 
 ``disp_credits`` lags the core's own takes by two cycles. In cycle *t* the
 core therefore takes at most ``disp_credits`` minus its take of cycle *t-1*.
@@ -797,7 +817,7 @@ register.
      - ``ID``
      - RO
      - 0x5351_0000 + ``ENTRIES``
-     - bits 31:8 are 0x535100 and bits 7:0 are ``ENTRIES`` (0x5351_0018 at 24
+     - bits 31:8 are 0x535100 and bits 7:0 are ``ENTRIES`` (0x5351_0010 at 16
        entries)
    * - 0x004
      - ``CTRL``
@@ -1110,15 +1130,42 @@ flush of seq 20 is taken in cycle 31, before the core has seen S's response.
 Had S and the flush been taken in the same cycle 30, ``st1_rsp`` would show
 ``ST_DROPPED`` in cycle 32, and the core would return the credit itself.
 
+Second credit of a split store
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Store X (seq 100) holds one credit and the younger stores hold all the others.
+Some of them are written, one was answered ``ST_REPLAY_BANK`` and seven were
+never presented. X's first part is written when X turns out to cross a
+doubleword. ``disp_credits`` shows 0 and no store is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Cycle
+     - Ports
+   * - *f*
+     - ``rob_flush_valid`` with ``rob_flush_seq`` 101, and ``disp_return`` 8
+       for the replayed and the never presented stores.
+   * - *f+2*
+     - The flush removes the written younger stores at the edge that ends
+       this cycle. ``disp_credits`` shows 8, and the core takes one credit for
+       X's second part and presents it.
+   * - *f+5*
+     - ``disp_credits`` shows ``CREDITS`` - 2. X holds two credits and no
+       other credit is out.
+
+Once both parts are answered ``ST_WRITTEN``, the reorder buffer commits X.
+
 Taking credits at full rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``disp_credits`` shows 96 in cycle *a* and nothing is returned or released.
-Following the take rule, the core takes 3 in each cycle from *a* to *a+31*. In
-cycle *a+32* ``disp_credits`` shows 3, but the take of cycle *a+31* leaves
-nothing, so the core takes 0. ``disp_credits`` shows 0 from cycle *a+33*, and
-``ERR.credit_overrun`` stays 0. A core that took 3 in cycle *a+32* would set
-``ERR.credit_overrun``, and the pool would stay at 0.
+``disp_credits`` shows 64 in cycle *a* and nothing is returned or released.
+Following the take rule, the core takes 3 in each cycle from *a* to *a+20*,
+which leaves 1. In cycle *a+21* ``disp_credits`` shows 4, but the take of cycle
+*a+20* leaves only 1, so the core takes 1. ``disp_credits`` shows 0 from cycle
+*a+23*, and ``ERR.credit_overrun`` stays 0. A core that took 3 in cycle *a+21*
+would set ``ERR.credit_overrun``, and the pool would stay at 0.
 
 Core reset and the first cycle after it
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -591,22 +591,55 @@ Clocking
 
 ``clk`` enters on the north edge west of the notch. The tree builder drives
 four bank subtrees and the two bands from one root near the pin, with its wire
-estimate set for M5. The clock gates are ordinary sinks of the tree.
+estimate set for M5. It builds a tree below each of the 123 clock gates first
+and then balances the gates against the free flip-flops, so a flop behind a
+gate sees about a dozen buffers between the pin and its clock pin. The tree
+therefore uses SLVT buffers (``BUFx12``, ``BUFx8`` and ``BUFx4``). Under 5%
+OCV on both edges, every picosecond of insertion that two registers do not
+share costs a tenth of a picosecond of setup and of hold.
 
 The macros' clock pins are taken off the net before the tree is built and hung
 on the register tree afterwards, so that the tree builder does not balance the
-macros apart from the flip-flops. Each macro has separate read and write clocks,
+macros apart from the flip-flops. A macro clock pin loads 25 fF, as much as
+some fifty flop clock pins, so each of the 32 gets a ``BUFx8`` of its own next
+to the macro. Each buffer is fed from the tap of the free tree that arrives one
+buffer delay ahead of the time wanted, and is moved once to make up the error
+measured on the first choice. Each macro has separate read and write clocks,
 and they are treated differently:
 
 * ``wclk`` stays balanced with the flip-flops, because the write inputs come
   from the allocation stage, which has no setup time to give away.
-* ``rclk`` may arrive up to about 100 ps early. The read address has setup time
-  to spare, the early edge covers the macro's 50 ps hold on the read inputs,
-  and the result stage after the macro gains the same time *(estimate)*.
+* ``rclk`` is aimed 60 ps early and may arrive up to about 100 ps early. The
+  read address has setup time to spare, the early edge covers the macro's
+  50 ps hold on the read inputs, and the result stage after the macro gains
+  the same time *(estimate)*.
 
 Port registers sit on branches balanced to the mean clock arrival, because the
 port budgets count from it and sign-off holds port registers to a small spread
-around it.
+around it. After the tree, a port register more than 20 ps from the mean is
+moved to a leaf of its own branch within 40 um that arrives nearer to it, at
+most four to a leaf.
+
+The tree targets at SS, without OCV, are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Target
+   * - insertion delay of ``clk`` at any register
+     - at most 450 ps
+   * - skew of ``clk`` over all registers
+     - at most 100 ps
+   * - ``wclk`` of every macro
+     - within 10% of the registers' mean arrival
+   * - ``rclk`` of every macro
+     - between 75% and 100% of the registers' mean arrival
+
+The skew target is the spread that sign-off allows port registers, 5% of the
+period on either side of the mean, applied to every register. The insertion
+target is what the first trees reached with the gated branches.
 
 ``aclk`` has a small tree of its own in the strip above bank 3, for the AXI
 slave and its synchronizers.
@@ -870,9 +903,10 @@ sizes, the checks, the state counts and each counterexample in full.
      - Time
    * - message level
      - 2 banks (of 1 and 2 entries), 3 credits, 2 store ports, 1 load port,
-       2 stores in flight, split stores, 3-bit sequence numbers
-     - 228,003
-     - 18 s
+       2 stores in flight, split stores that take their second credit after
+       dispatch, 3-bit sequence numbers
+     - 721,061
+     - 57 s
    * - pipeline, cycle by cycle
      - 1 bank of 2 entries, 2 credits, 2 store ports, 1 load in flight,
        no split stores
@@ -912,6 +946,10 @@ testbench as well:
   covers only a slot that matches nothing.
 * The core may flush everything younger than its oldest uncommitted store as
   soon as that store gets ``ST_REPLAY_FULL``, and then present it again.
+* The core may also flush everything younger than its oldest uncommitted store
+  when that store waits for the credit of its second part and none is free.
+  It then takes that credit before it dispatches another store. Without this
+  flush the message model fails its liveness check.
 * Release at the end of *T+4* after the drain transfer has no slack. Released
   at *T+3*, a load taken in *T+2* returned stale data. The reuse guard of 3
   cycles has one to spare: 2 passed and 1 let a load read a word written at
@@ -944,6 +982,15 @@ testbench as follows.
      - ``+test=wrap``
    * - drain order of split stores, two in one cycle
      - ``+test=split``
+   * - oldest store waiting for its second credit while younger stores hold
+       every credit, and the core's flush
+     - ``+test=credits``
+   * - flush in the cycle after a replayed store is taken again, with the
+       response on time, held back, and with the credit returned twice
+     - ``+test=credits``
+   * - load held at a full result queue while its store drains, taken from
+       *T* to *T+4*
+     - ``+test=handoff``
 
 The message model has no timing, searches loads atomically and has no L1. The
 pipeline model has one bank, full byte masks, no split stores, one load in

@@ -32,17 +32,23 @@ model-tool:
 	@command -v rumur > /dev/null || { apt-get update && apt-get install -y rumur; }
 	@command -v rumur > /dev/null
 
-# The model check must reject a model with a known fault
-MODEL_CASE := $(MODEL_BUILD)/case_early_release
+# The model check must reject a model with a known fault. Each case is a patch and the message it must fail with.
+MODEL_CASES := early_release:load_returned_the_wrong_store no_split_flush:liveness_property_\"queue_empties\"_violated
 
 .PHONY: model-case
 model-case: model-tool
-	@rm -rf $(MODEL_CASE) && mkdir -p $(MODEL_CASE)
-	@cp -r model $(MODEL_CASE)/
-	@patch -s -d $(MODEL_CASE) -p1 < tests/cases/model_early_release.patch
-	@if $(MAKE) --no-print-directory model MODEL_DIR=$(MODEL_CASE)/model MODEL_BUILD=$(MODEL_CASE)/build > $(MODEL_CASE).log 2>&1; then \
-		echo "model-case: the faulty model passed"; exit 1; \
-	else \
-		grep -m1 "load returned the wrong store" $(MODEL_CASE).log || { echo "model-case: failed for another reason, see $(MODEL_CASE).log"; exit 1; }; \
-		echo "model-case: the faulty model failed, as it should"; \
-	fi
+	@status=0; \
+	for entry in $(MODEL_CASES); do \
+		name=$${entry%%:*}; message=$$(echo "$${entry#*:}" | tr _ ' '); \
+		dir=$(MODEL_BUILD)/case_$$name; \
+		rm -rf $$dir && mkdir -p $$dir && cp -r model $$dir/; \
+		patch -s -d $$dir -p1 < tests/cases/model_$$name.patch || exit 1; \
+		if $(MAKE) --no-print-directory model MODEL_DIR=$$dir/model MODEL_BUILD=$$dir/build > $$dir.log 2>&1; then \
+			echo "model-case: $$name passed, but it should fail"; status=1; \
+		elif grep -rqF "$$message" $$dir.log $$dir/build/*.log; then \
+			echo "model-case: $$name failed, as it should: $$message"; \
+		else \
+			echo "model-case: $$name failed for another reason, see $$dir.log"; status=1; \
+		fi; \
+	done; \
+	exit $$status

@@ -21,7 +21,7 @@ type
   credit_t: 0..CREDITS;
   order_t: 0..CREDITS;
   status_t: enum { WRITTEN, REPLAY_BANK, REPLAY_FULL, DROPPED };
-  part_state_t: enum { P_NEW, P_OUT, P_WRITTEN, P_BANK, P_FULL };
+  part_state_t: enum { P_NEW, P_OUT, P_WRITTEN, P_BANK, P_FULL, P_LATE, P_NO_CREDIT };
 
   entry_t: record
     valid: boolean;
@@ -333,10 +333,18 @@ begin
   history_count := 0;
 end;
 
--- dispatch takes one credit for each part
+function split_waits(): boolean;
+begin
+  return live > 0 & store[0].split & store[0].part[1] = P_NO_CREDIT;
+end;
+
+-- Dispatch takes one credit. A store that crosses a doubleword takes its
+-- second credit once its address is known, and while the oldest store waits
+-- for that credit nothing is dispatched. Taking both at dispatch is the case
+-- in which the address comes at once.
 ruleset b: bank_t; split: boolean; full: boolean do
   rule "dispatch"
-    live < SLOTS & pool >= (split ? 2 : 1)
+    live < SLOTS & pool >= 1 & !split_waits()
   ==>
   begin
     store[live].seq := next_seq;
@@ -345,15 +353,36 @@ ruleset b: bank_t; split: boolean; full: boolean do
     store[live].mask := full ? 3 : 1;
     store[live].part[0] := P_NEW;
     if split then
-      store[live].part[1] := P_NEW;
-      pool := pool - 2;
+      store[live].part[1] := P_LATE;
     else
       undefine store[live].part[1];
-      pool := pool - 1;
     endif;
+    pool := pool - 1;
     live := live + 1;
     next_seq := (next_seq + 2) % SEQ;
     normalize();
+  end;
+end;
+
+ruleset s: slot_t do
+  rule "address"
+    s < live & store[s].split & store[s].part[1] = P_LATE
+  ==>
+  begin
+    if pool >= 1 then
+      store[s].part[1] := P_NEW;
+      pool := pool - 1;
+    else
+      store[s].part[1] := P_NO_CREDIT;
+    endif;
+  end;
+
+  rule "split credit"
+    s < live & store[s].split & store[s].part[1] = P_NO_CREDIT & pool >= 1
+  ==>
+  begin
+    store[s].part[1] := P_NEW;
+    pool := pool - 1;
   end;
 end;
 
@@ -362,6 +391,7 @@ ruleset s: slot_t; p: part_t; q: port_t do
     s < live & !pending[q].valid
     & p <= parts(store[s])
     & (store[s].part[p] = P_NEW | store[s].part[p] = P_BANK | store[s].part[p] = P_FULL)
+    & !(store[s].split & store[s].part[1] = P_LATE)
   ==>
   begin
     store[s].part[p] := P_OUT;
@@ -521,6 +551,19 @@ begin
   normalize();
 end;
 
+-- The credits that the oldest store waits for can all be held by younger
+-- stores, which never commit before it. The core then flushes them.
+rule "flush for split credit"
+  live > 1 & split_waits() & pool = 0
+==>
+var f: seq_t;
+begin
+  f := (store[0].seq + 1) % SEQ;
+  queue_flush(f);
+  core_flush(f);
+  normalize();
+end;
+
 -- a load after k of the live stores, checked against program order
 ruleset b: bank_t; m: mask_t; k: count_t do
   rule "load"
@@ -561,7 +604,10 @@ begin
   for s: slot_t do
     if s < live then
       for p: part_t do
-        if p <= parts(store[s]) & store[s].part[p] != P_WRITTEN then n := n + 1; endif;
+        if p <= parts(store[s]) & store[s].part[p] != P_WRITTEN & store[s].part[p] != P_LATE
+           & store[s].part[p] != P_NO_CREDIT then
+          n := n + 1;
+        endif;
       endfor;
     endif;
   endfor;

@@ -100,9 +100,9 @@ Both models pass with the rules below.
      - Time
    * - ``stq_messages.m``
      - 191 bits
-     - 228,003
-     - 4,649,712
-     - 18 s
+     - 721,061
+     - 15,444,584
+     - 57 s
    * - ``stq_pipeline.m``
      - 234 bits
      - 693,804
@@ -138,11 +138,21 @@ at least the number it needs failed "credit take beyond the pool" after 174
 states, on its third take in three cycles with two credits. Fix: in cycle t
 the core takes at most ``disp_credits`` minus its own take of cycle t-1.
 
+**The oldest store waiting for its second credit.** Once the message model
+split stores after dispatch, a younger split store could take the one credit
+that a drain freed while the oldest store waited for its own second credit.
+With every other credit held by younger stores the queue never emptied. Fix:
+when the oldest uncommitted store waits for its second credit and none is
+free, the core flushes every younger instruction and takes that credit before
+it dispatches another store. The table above gives the message model after
+this change (it had 228,003 states and took 18 s before the late splits).
+
 Checks that we broke on purpose
 -------------------------------
 
-Each model was run with one rule changed, to see that the checks notice. The
-copies live only under the build folder.
+Each model was run with one rule changed, to see that the checks notice. Two
+of the changes are kept as patches, and ``make model-case`` checks that each
+still fails. The other copies lived only under the build folder.
 
 .. list-table::
    :header-rows: 1
@@ -153,6 +163,10 @@ copies live only under the build folder.
    * - no flush after REPLAY_FULL
      - messages
      - liveness "queue empties" violated
+   * - no flush for a split store's second credit
+       (``tests/cases/model_no_split_flush.patch``)
+     - messages
+     - liveness "queue empties" violated (717,741 states)
    * - committed entries ordered by sequence number
      - messages
      - wrong store selected (8,359 states)
@@ -169,6 +183,7 @@ copies live only under the build folder.
      - pipeline
      - load reads a word written at the same edge
    * - release at T+3 instead of T+4
+       (``tests/cases/model_early_release.patch``)
      - pipeline
      - load returned the wrong store
    * - output buffer of two entries

@@ -6,6 +6,7 @@ package stq_core_pkg;
   localparam int PRESENTED = 1;
   localparam int WRITTEN = 2;
   localparam int DONE = 3;
+  localparam int NO_CREDIT = 4;
 
   // One load or one store (with up to two parts) of the program
   class instruction;
@@ -18,6 +19,7 @@ package stq_core_pkg;
     int state[2];
     longint retry_at[2];
     int full_replays;
+    int credit_waits;
     bit discarded;
   endclass
 
@@ -25,7 +27,25 @@ package stq_core_pkg;
     instruction op;
     int part;
     bit discarded;
+    logic [63:0] l1_data;
+    logic [63:0] drained_data;
   } flight_t;
+
+  typedef struct {
+    longint visible;
+    logic [44:0] addr;
+    logic [7:0] mask;
+    logic [63:0] data;
+  } l1_write_t;
+
+  function automatic logic [63:0] merge_bytes(logic [63:0] old_data, logic [63:0] new_data, logic [7:0] mask);
+    logic [63:0] result;
+    result = old_data;
+    for (int i = 0; i < 8; i++)
+      if (mask[i])
+        result[8*i +: 8] = new_data[8*i +: 8];
+    return result;
+  endfunction
 
   class stq_core;
     // Traffic shape
@@ -34,6 +54,9 @@ package stq_core_pkg;
     int dispatch_max;
     int store_mix_pct;
     int split_pct;
+    int late_split_pct;
+    int address_delay;
+    int split_flush_after;
     int flush_permille;
     int ld_rsp_ready_pct;
     int st_rsp_ready_pct;
@@ -66,11 +89,20 @@ package stq_core_pkg;
     int workload_epochs;
     longint flush_useq;
 
+    // The L1 shows a drained store from the third cycle after its transfer, the latest that the
+    // hand-off allows. The drained image takes each store at its transfer, and it is what a load
+    // that misses in the queue must read.
+    logic [63:0] l1[logic [44:0]];
+    logic [63:0] drained_image[logic [44:0]];
+    l1_write_t l1_pending[$];
+
     // Statistics
     int loads_done;
     int stores_committed;
     int flushes;
     int full_flushes;
+    int split_flushes;
+    int late_splits;
 
     // Drive for the next cycle
     bit ld_valid[LOAD_PORTS];
@@ -98,6 +130,9 @@ package stq_core_pkg;
       dispatch_max = 3;
       store_mix_pct = 45;
       split_pct = 10;
+      late_split_pct = 50;
+      address_delay = 8;
+      split_flush_after = 8;
       flush_permille = 15;
       ld_rsp_ready_pct = 90;
       st_rsp_ready_pct = 90;
@@ -127,6 +162,8 @@ package stq_core_pkg;
       stores_committed = 0;
       flushes = 0;
       full_flushes = 0;
+      split_flushes = 0;
+      late_splits = 0;
       reset();
     endfunction
 
@@ -201,7 +238,9 @@ package stq_core_pkg;
       return op;
     endfunction
 
-    function instruction new_store(logic [44:0] addr, logic [7:0] mask, bit split);
+    // A late split is found only once the address is known, some cycles after dispatch, and its
+    // second part then waits for a credit of its own.
+    function instruction new_store(logic [44:0] addr, logic [7:0] mask, bit split, bit late = 0);
       instruction op;
       op = new();
       op.useq = next_useq++;
@@ -224,7 +263,14 @@ package stq_core_pkg;
         op.mask[0] = 8'hFF << (8 - high);
         op.mask[1] = 8'hFF >> (8 - low);
       end
+      if (late) begin
+        op.state[1] = NO_CREDIT;
+        op.retry_at[0] = now + $urandom_range(1, address_delay);
+        op.retry_at[1] = op.retry_at[0];
+        late_splits++;
+      end
       op.full_replays = 0;
+      op.credit_waits = 0;
       op.discarded = 0;
       rob.push_back(op);
       return op;
@@ -234,24 +280,61 @@ package stq_core_pkg;
       return credits_seen - take_1 - take_2 - take;
     endfunction
 
-    // Observations of the edge that closed the cycle
-    function void load_taken(int p);
+    function void drained(longint at, logic [44:0] addr, logic [7:0] mask, logic [63:0] data);
+      l1_write_t w;
+      drained_image[addr] = merge_bytes(drained_image.exists(addr) ? drained_image[addr] : 64'd0, data, mask);
+      w.visible = at + 3;
+      w.addr = addr;
+      w.mask = mask;
+      w.data = data;
+      l1_pending.push_back(w);
+    endfunction
+
+    // Reads come in cycle order
+    function logic [63:0] l1_read(logic [44:0] addr, longint at);
+      while (l1_pending.size() > 0 && l1_pending[0].visible <= at) begin
+        l1_write_t w;
+        w = l1_pending.pop_front();
+        l1[w.addr] = merge_bytes(l1.exists(w.addr) ? l1[w.addr] : 64'd0, w.data, w.mask);
+      end
+      return l1.exists(addr) ? l1[addr] : 64'd0;
+    endfunction
+
+    // A second part whose address is known and that has no credit yet
+    function bit needs_credit(instruction op);
+      return op.is_store && op.parts == 2 && op.state[1] == NO_CREDIT && op.retry_at[1] <= now + 1;
+    endfunction
+
+    // Observations of the edge that closed the cycle. The L1 is read in the cycle of the transfer,
+    // because a read before it can miss a store that drains while the load waits at the port.
+    function void load_taken(int p, longint at);
       flight_t f;
       instruction op;
       op = ld_queue[p].pop();
       f.op = op;
       f.part = 0;
       f.discarded = op.discarded;
+      f.l1_data = l1_read(op.addr[0], at);
+      f.drained_data = drained_image.exists(op.addr[0]) ? drained_image[op.addr[0]] : 64'd0;
       ld_flight[p].push(f);
     endfunction
 
-    function void load_result(int p, logic [1:0] status);
+    // Returns 1 when a LD_MISS leaves the load with L1 bytes older than the drained stores
+    function bit load_result(int p, logic [1:0] status, output logic [63:0] l1_data,
+                             output logic [63:0] drained_data);
       flight_t f;
+      logic [63:0] byte_mask;
+      l1_data = 0;
+      drained_data = 0;
       if (ld_flight[p].size() == 0)
-        return;
+        return 0;
       f = ld_flight[p].pop();
       if (f.discarded || f.op.discarded)
-        return;
+        return 0;
+      for (int i = 0; i < 8; i++)
+        byte_mask[8*i +: 8] = {8{f.op.mask[0][i]}};
+      l1_data = f.l1_data & byte_mask;
+      drained_data = f.drained_data & byte_mask;
       if (status == LD_MISS || status == LD_FWD || workload) begin
         f.op.state[0] = DONE;
         loads_done++;
@@ -259,6 +342,7 @@ package stq_core_pkg;
         f.op.state[0] = PENDING;
         f.op.retry_at[0] = now + $urandom_range(1, status == LD_REPLAY_PARTIAL ? partial_delay : replay_delay);
       end
+      return status == LD_MISS && l1_data != drained_data;
     endfunction
 
     function void store_taken(int p);
@@ -463,6 +547,7 @@ package stq_core_pkg;
 
     function void plan_random();
       int dispatched;
+      int waiting;
       instruction oldest_store;
 
       for (int p = 0; p < LOAD_PORTS; p++)
@@ -488,12 +573,26 @@ package stq_core_pkg;
           return;
         end
       end
+
+      // When the oldest store waits for the credit of its second part, the credits may all be held by
+      // younger stores, which cannot commit before it. After a few cycles without a credit the core
+      // flushes everything younger, and no store is dispatched until that credit is taken.
+      if (oldest_store != null && needs_credit(oldest_store) && credit_view() < 1) begin
+        oldest_store.credit_waits++;
+        if (oldest_store.credit_waits >= split_flush_after && rob[rob.size() - 1].useq > oldest_store.useq) begin
+          oldest_store.credit_waits = 0;
+          split_flushes++;
+          flush(oldest_store.useq + 1);
+          return;
+        end
+      end
+
       // a mispredict; some land on a store on its port, which then answers DROPPED
       if (rob.size() > 1 && $urandom_range(0, 999) < flush_permille) begin
         for (int p = 0; p < STORE_PORTS; p++) begin
           if (st_queue[p].size() == 0 && $urandom_range(0, 99) < 40) begin
             foreach (rob[k]) begin
-              if (rob[k].is_store && rob[k].state[0] == PENDING) begin
+              if (rob[k].is_store && rob[k].state[0] == PENDING && rob[k].retry_at[0] <= now + 1) begin
                 flight_t f;
                 f.op = rob[k];
                 f.part = 0;
@@ -510,16 +609,32 @@ package stq_core_pkg;
         return;
       end
 
+      // second credits, oldest store first
+      waiting = 0;
+      foreach (rob[k]) begin
+        if (!needs_credit(rob[k]))
+          continue;
+        if (take < 3 && credit_view() >= 1) begin
+          take++;
+          rob[k].state[1] = PENDING;
+          rob[k].credit_waits = 0;
+        end else begin
+          waiting++;
+        end
+      end
+
       // dispatch
       dispatched = 0;
       while (dispatched < dispatch_max && rob.size() < rob_limit && $urandom_range(0, 99) < 70) begin
         if ($urandom_range(0, 99) < store_mix_pct) begin
           bit split;
+          bit late;
           split = $urandom_range(0, 99) < split_pct;
-          if (take + (split ? 2 : 1) > 3 || credit_view() < (split ? 2 : 1))
+          late = split && $urandom_range(0, 99) < late_split_pct;
+          if (waiting > 0 || take + (split && !late ? 2 : 1) > 3 || credit_view() < (split && !late ? 2 : 1))
             break;
-          take += split ? 2 : 1;
-          void'(new_store(random_addr(1), $urandom_range(0, 1) ? 8'hFF : random_mask(), split));
+          take += split && !late ? 2 : 1;
+          void'(new_store(random_addr(1), $urandom_range(0, 1) ? 8'hFF : random_mask(), split, late));
         end else begin
           void'(new_load(random_addr(), random_mask()));
         end

@@ -608,8 +608,13 @@ module stq_tb;
         ld_log[log_key(p, r.taken)] = r;
         load_status_count[r.status]++;
         ld_first_valid[p] = -1;
-        if (owner)
-          core.load_result(p, r.status);
+        if (owner) begin
+          logic [63:0] l1_data;
+          logic [63:0] drained_data;
+          if (core.load_result(p, r.status, l1_data, drained_data))
+            fail($sformatf("ld%0d load of seq %0d taken in cycle %0d: MISS with L1 bytes %h, drained stores hold %h", p,
+                           r.seq, r.taken, l1_data, drained_data));
+        end
         if (r.taken >= window_start && r.taken < window_end) begin
           if (r.status != LD_REPLAY_BANK)
             window_searches++;
@@ -621,7 +626,7 @@ module stq_tb;
         ld_taken_q[p].push(cycle);
         ld_owner_q[p].push(d_ld_core[p] && core.enabled);
         if (d_ld_core[p] && core.enabled)
-          core.load_taken(p);
+          core.load_taken(p, cycle);
         d_ld_valid[p] = 0;
       end
     end
@@ -658,6 +663,7 @@ module stq_tb;
       d.data = dr_data;
       d.perr = dr_perr;
       dr_log.push_back(d);
+      core.drained(cycle, dr_addr, dr_mask, dr_data);
       drains_seen++;
       if (cycle >= window_start && cycle < window_end)
         window_drains++;
@@ -1239,6 +1245,8 @@ module stq_tb;
              store_status_count[ST_DROPPED], drains_seen);
     $display("core: %0d loads done, %0d stores committed, %0d flushes, %0d of them for a full bank",
              core.loads_done, core.stores_committed, core.flushes, core.full_flushes);
+    $display("core: %0d splits found after dispatch, %0d flushes for a split credit", core.late_splits,
+             core.split_flushes);
   endfunction
 
   // Random legal traffic, optionally with heavy back-pressure on every link
@@ -1445,6 +1453,89 @@ module stq_tb;
       for (int i = 0; i < 8; i++)
         expect_drain({43'h2_1000 + 43'(i), 2'(i / 2)}, 64'h800 + 64'(i), 0, "stalled drain in commit order");
       settle("drain after a stall");
+    end
+  endtask
+
+  // A load waits at ld0 behind a full result queue while the store to its address drains in cycle
+  // T, and the port takes it in cycle T+k. The L1 is read in the cycle of the transfer. A read in
+  // T-1, when the load was first offered, would predate the store.
+  task automatic test_stalled_load();
+    logic [44:0] a;
+    logic [44:0] b;
+    logic [63:0] value[6];
+    logic [63:0] early;
+    logic [63:0] late;
+    logic [63:0] used;
+    logic [9:0] seq;
+    longint t;
+    longint offered;
+    longint taken;
+    load_log_t r;
+
+    a = {43'h6_4000, 2'd2};
+    b = {43'h6_4100, 2'd0};
+    value[0] = 64'h0101_0101_0101_0101;
+    d_take = 1;
+    void'(put_store(0, a, 8'hFF, value[0], 10'd400));
+    next();
+    idle(2);
+    dr_log.delete();
+    put_commit(0, 10'd400);
+    next();
+    expect_drain(a, value[0], 0, "older store to the address");
+    settle("older store in the L1");
+
+    for (int k = 0; k <= 4; k++) begin
+      seq = 10'(410 + 10 * k);
+      value[k + 1] = {8{8'(8'h11 * (k + 2))}};
+      d_dr_ready = 0;
+      dr_log.delete();
+      d_take = 1;
+      void'(put_store(1, a, 8'hFF, value[k + 1], seq));
+      next();
+      idle(2);
+      put_commit(0, seq);
+      next();
+
+      // fill the result queue of ld0
+      d_ld_rsp_ready[0] = 0;
+      for (int i = 0; i < RQ_DEPTH; i++) begin
+        void'(put_load(0, b, 8'hFF, seq + 10'd2));
+        next();
+      end
+      idle(2);
+      if (!dr_valid || ld_req_ready[0])
+        fail("setup: store not offered on the drain, or ld0 still ready");
+
+      t = cycle + 2;
+      offered = put_load(0, a, 8'hFF, seq + 10'd5);
+      early = core.l1_read(a, offered);
+      taken = -1;
+      while (taken < 0 && cycle < t + 10) begin
+        d_dr_ready = cycle + 1 == t;
+        d_ld_rsp_ready[0] = cycle + 1 >= t + k - 1;
+        next();
+        if (cycle == t && !dr_took)
+          fail("no drain transfer in T");
+        if (ld_took[0])
+          taken = cycle;
+      end
+      d_ld_rsp_ready[0] = 1;
+      d_dr_ready = 1;
+      if (taken != t + k)
+        fail($sformatf("stalled load taken in T+%0d, expected T+%0d", taken - t, k));
+      late = core.l1_read(a, taken);
+
+      load_result(0, taken, r);
+      if (r.status !== (k <= 2 ? LD_FWD : LD_MISS))
+        fail($sformatf("load taken in T+%0d gave %s", k, load_status_name(r.status)));
+      used = r.status == LD_FWD ? r.data : late;
+      if (used !== value[k + 1])
+        fail($sformatf("load taken in T+%0d with the L1 read in that cycle uses %h, expected %h", k, used,
+                       value[k + 1]));
+      $display("stalled load taken in T+%0d: %s, with an L1 read in T-1 it would use %h, in T+%0d it uses %h", k,
+               load_status_name(r.status), r.status == LD_FWD ? r.data : early, k, used);
+      settle($sformatf("stalled load taken in T+%0d", k));
     end
   endtask
 
@@ -1655,6 +1746,193 @@ module stq_tb;
     write_reg(REG_ERR, 32'hF);
     expect_reg(REG_ERR, 0);
     settle("credits");
+  endtask
+
+  // A store replayed and presented again in cycle T-1, then flushed in T before the core has seen
+  // the new response. Variant 1 holds that response back with st1_rsp_ready. Variant 2 is a core
+  // that returns the credit at the flush, which counts it twice.
+  task automatic test_flush_retry();
+    logic [44:0] a;
+    longint s0;
+    longint s1;
+    longint t;
+    longint loads[3];
+    int base;
+    int expected;
+
+    a = {43'h6_3000, 2'd1};
+    for (int variant = 0; variant < 3; variant++) begin
+      d_take = 2;
+      s0 = put_store(0, a + 45'd4, 8'hFF, 64'h30, 10'd30);
+      s1 = put_store(1, a, 8'hFF, 64'h31, 10'd31);
+      next();
+      expect_store(0, s0, ST_WRITTEN, "older store on the bank");
+      expect_store(1, s1, ST_REPLAY_BANK, "store under test");
+      base = CREDITS - 2;
+      if (variant == 2) begin
+        put_commit(0, 10'd30);
+        next();
+        expect_drain(a + 45'd4, 64'h30, 0, "older store");
+        idle(8);
+        base = CREDITS - 1;
+      end
+      expect_credits(base, "before the second presentation");
+
+      // second presentation taken in T-1, flush in T
+      if (variant == 1)
+        d_st_rsp_ready[1] = 0;
+      t = put_store(1, a, 8'hFF, 64'h31, 10'd31) + 1;
+      loads[0] = put_load(0, a, 8'hFF, 10'd35);
+      next();
+      if (!st_took[1])
+        fail("second presentation not taken");
+      put_flush(10'd31);
+      if (variant == 2)
+        d_return = 1;
+      loads[1] = put_load(0, a, 8'hFF, 10'd35);
+      next();
+      loads[2] = put_load(0, a, 8'hFF, 10'd35);
+      next();
+      if (variant != 1 && !(st_rsp_valid[1] && st_rsp_status[1] == ST_WRITTEN && st_rsp_seq[1] == 10'd31))
+        fail($sformatf("variant %0d: WRITTEN of the second presentation not shown in T+1", variant));
+
+      // the removal at edge T+2 reaches disp_credits in T+5, before the held response is seen
+      while (cycle < t + 7) begin
+        expected = base + (variant == 2 && cycle >= t + 2 ? 1 : 0) + (cycle >= t + 5 ? 1 : 0);
+        expected = expected > CREDITS ? CREDITS : expected;
+        expect_credits(expected, $sformatf("variant %0d, cycle T+%0d", variant, cycle - t));
+        if (variant == 1 && !(st_rsp_valid[1] && st_rsp_status[1] == ST_WRITTEN))
+          fail("held response not WRITTEN");
+        next();
+      end
+      d_st_rsp_ready[1] = 1;
+      expect_store(1, t - 1, ST_WRITTEN, "second presentation");
+      expect_load(0, loads[0], LD_FWD, 64'h31, "load taken with the second presentation");
+      expect_load(0, loads[1], LD_FWD, 64'h31, "load taken with the flush");
+      expect_load(0, loads[2], LD_MISS, 0, "load taken after the flush");
+
+      if (variant == 2) begin
+        expect_reg(REG_ERR, 32'h8);
+        write_reg(REG_ERR, 32'h8);
+      end else begin
+        put_commit(0, 10'd30);
+        next();
+        expect_drain(a + 45'd4, 64'h30, 0, "older store");
+      end
+      settle($sformatf("flush after a second presentation, variant %0d", variant));
+      expect_reg(REG_ERR, 0);
+    end
+  endtask
+
+  // The oldest store X finds that it crosses a doubleword while every credit is held by younger
+  // stores. Nothing comes back until the core flushes everything younger and gives X the credit.
+  task automatic test_split_credit();
+    logic [44:0] x;
+    logic [44:0] y[$];
+    longint tries[$];
+    longint replayed;
+    longint second;
+    longint f;
+    int count;
+    int unpresented;
+    int remaining;
+    int take_1;
+    int take_2;
+    int room;
+    int waited;
+
+    x = {43'h6_0000, 2'd3};
+    dr_log.delete();
+
+    // one credit for X (seq 100) and one for every younger store
+    remaining = CREDITS;
+    take_1 = 0;
+    take_2 = 0;
+    waited = 0;
+    while (remaining > 0 && waited < 200) begin
+      room = int'(disp_credits) - take_1 - take_2;
+      room = room > 3 ? 3 : (room < 0 ? 0 : room);
+      d_take = room > remaining ? remaining : room;
+      remaining -= d_take;
+      take_2 = take_1;
+      take_1 = d_take;
+      next();
+      waited++;
+    end
+
+    // X's first part in bank 3, younger stores filling banks 3, 1 and 2 and half of bank 0
+    tries.push_back(put_store(0, x, 8'hF0, 64'hA0A0_A0A0_0000_0000, 10'd100));
+    next();
+    count = 3 * ENTRIES + ENTRIES / 2 - 2;
+    for (int i = 0; i < count; i++) begin
+      int bank;
+      bank = i < ENTRIES - 1 ? 3 : (i < 2 * ENTRIES - 1 ? 1 : (i < 3 * ENTRIES - 1 ? 2 : 0));
+      y.push_back({43'h6_1000 + 43'(i), 2'(bank)});
+      tries.push_back(put_store(0, y[i], 8'hFF, 64'h6100 + 64'(i), 10'(101 + i)));
+      next();
+    end
+    tries.push_back(put_store(0, {43'h6_2000, 2'd0}, 8'hFF, 64'h62, 10'(101 + count)));
+    replayed = put_store(1, {43'h6_2001, 2'd0}, 8'hFF, 64'h63, 10'(102 + count));
+    next();
+    unpresented = CREDITS - 1 - (count + 2);
+    foreach (tries[i])
+      expect_store(0, tries[i], ST_WRITTEN, "X's first part and the younger stores");
+    expect_store(1, replayed, ST_REPLAY_BANK, "younger store behind an older one");
+    idle(4);
+    expect_credits(0, "every credit held");
+
+    // no store is committed, so no credit comes back
+    for (int i = 0; i < 20; i++) begin
+      if (int'(disp_credits) != 0 || dr_valid)
+        fail("a credit or a drain with nothing committed");
+      next();
+    end
+
+    // flush after X, return the credits of the replayed and the never presented stores
+    put_flush(10'd101);
+    d_return = unpresented + 1;
+    next();
+    f = cycle;
+    while (int'(disp_credits) < 1 && cycle < f + 10)
+      next();
+    if (cycle != f + 2)
+      fail($sformatf("the core's return shown in cycle f+%0d, expected f+2", cycle - f));
+    expect_credits(unpresented + 1, "the core's returns");
+    d_take = 1;
+    second = put_store(1, x + 45'd1, 8'h0F, 64'h0000_0000_0B0B_0B0B, 10'd100);
+    next();
+    next();
+    expect_credits(unpresented + 1, "X's take not yet shown");
+    next();
+    expect_credits(CREDITS - 2, "removed entries back, X holds two");
+    expect_store(1, second, ST_WRITTEN, "X's second part");
+
+    put_commit(0, 10'd100);
+    next();
+    expect_drain(x, 64'hA0A0_A0A0_0000_0000, 0, "X's first part");
+    expect_drain(x + 45'd1, 64'h0000_0000_0B0B_0B0B, 0, "X's second part");
+    settle("split credit after the flush");
+    expect_reg(REG_ERR, 0);
+  endtask
+
+  // The core model with more stores than credits and every split found after dispatch. The oldest
+  // store then often waits for its second credit behind younger stores, and only the flush rule
+  // lets the reorder buffer empty.
+  task automatic test_split_credit_traffic();
+    core.dispatch_max = 3;
+    core.store_mix_pct = 90;
+    core.split_pct = 10;
+    core.late_split_pct = 100;
+    core.address_delay = 60;
+    core.flush_permille = 0;
+    core.rob_limit = 2 * CREDITS;
+    core.dr_ready_pct = 100;
+    core.enabled = 1;
+    idle(1500);
+    quiesce_core("credit pressure");
+    report_traffic();
+    if (core.split_flushes == 0)
+      fail("the oldest store never waited for a split credit behind younger stores");
   endtask
 
   // Visibility of stores to loads, edge by edge
@@ -2572,8 +2850,16 @@ module stq_tb;
       "random": test_random(0);
       "backpressure": test_random(1);
       "workload": test_workload();
-      "handoff": test_handoff();
-      "credits": test_credits();
+      "handoff": begin
+        test_handoff();
+        test_stalled_load();
+      end
+      "credits": begin
+        test_credits();
+        test_flush_retry();
+        test_split_credit();
+        test_split_credit_traffic();
+      end
       "visibility": test_visibility();
       "split": test_split();
       "csr_reset": test_csr_reset();
@@ -2581,6 +2867,14 @@ module stq_tb;
       "axi_reset": test_axi_reset();
       "wrap": test_wrap();
       "parity": test_parity();
+      "stalled_load", "flush_retry", "split_credit": begin
+        start(test);
+        case (test)
+          "stalled_load": test_stalled_load();
+          "flush_retry": test_flush_retry();
+          default: test_split_credit();
+        endcase
+      end
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish();
