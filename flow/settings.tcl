@@ -57,3 +57,9 @@ set place_density 0.60
 set min_routing_layer M2
 set max_routing_layer M7
 set clock_min_routing_layer M4
+
+# Fill
+# Every flavour has the same decap and filler outlines, so the R flavour alone is used.
+set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R \
+    FILLERxp5_ASAP7_75t_R}
+set fill_masters {DECAP* FILLER* TAPCELL*}

@@ -8,12 +8,11 @@ CLOCK_DIR := $(CHECKS_BUILD)/$(basename $(notdir $(CLOCK_DB)))
 CASES_BUILD := $(CHECKS_BUILD)/cases
 
 # Limits
-# The SLVT share is the specification's. The specification gives no skew or insertion delay, so these two are
-# our own: skew within the 5% of the core period that placement keeps as setup margin, and the insertion delay
-# of about 300 ps that the run record First clock tree and global route (section Next run) aims at.
+# The SLVT share is the specification's. Skew and insertion delay are the plan's clock tree targets at SS
+# (section Clocking).
 SLVT_LIMIT_PCT ?= 35
-SKEW_LIMIT_PS ?= 59
-INSERTION_LIMIT_PS ?= 300
+SKEW_LIMIT_PS ?= 100
+INSERTION_LIMIT_PS ?= 450
 
 # Every tool runs on one thread, so that make -j 4 keeps to four cores.
 CHECK_OPENROAD := PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 timeout 900 openroad -no_init -threads 1 -exit

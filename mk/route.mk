@@ -1,20 +1,28 @@
-# Clock tree and global route, ahead of the routed flow. Neither target is part of ci or ci-flow.
+# Clock tree, routing, fill and GDS, after placement. None of these targets is part of ci or ci-flow.
 
-.PHONY: cts groute
+.PHONY: cts groute route final gds views
 
 # Clock tree and post-tree repair
 CTS_INPUTS := $(FLOW_BUILD)/5_place.odb flow/scripts/cts.tcl flow/settings.tcl flow/sdc/stq_func.sdc flow/sdc/stq_scan.sdc
 
-$(FLOW_BUILD)/6_cts.sha256: $(CTS_INPUTS) FORCE
+$(FLOW_BUILD)/6_3_setup.sha256: $(CTS_INPUTS) FORCE
 	$(stamp)
 
-$(FLOW_BUILD)/6_cts.odb: $(FLOW_BUILD)/6_cts.sha256
+$(FLOW_BUILD)/6_3_setup.odb: $(FLOW_BUILD)/6_3_setup.sha256
 	$(call run_stage,6_cts,$(OPENROAD_STAGE) flow/scripts/cts.tcl)
 	@cat $(FLOW_REPORTS)/cts_timing.txt
 
+# Hold repair
+$(FLOW_BUILD)/6_cts.sha256: $(FLOW_BUILD)/6_3_setup.odb flow/scripts/hold.tcl flow/settings.tcl FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/6_cts.odb: $(FLOW_BUILD)/6_cts.sha256
+	$(call run_stage,6_hold,$(OPENROAD_STAGE) flow/scripts/hold.tcl)
+	@cat $(FLOW_REPORTS)/hold_timing.txt
+
 cts: $(FLOW_BUILD)/6_cts.odb
 
-# Global route
+# Global route and repair on its estimates
 $(FLOW_BUILD)/7_groute.sha256: $(FLOW_BUILD)/6_cts.odb flow/scripts/groute.tcl flow/settings.tcl FORCE
 	$(stamp)
 
@@ -23,3 +31,50 @@ $(FLOW_BUILD)/7_groute.odb: $(FLOW_BUILD)/7_groute.sha256
 	@cat $(FLOW_REPORTS)/groute_overflow.txt
 
 groute: $(FLOW_BUILD)/7_groute.odb
+
+# Fill and detailed route
+$(FLOW_BUILD)/8_route.sha256: $(FLOW_BUILD)/7_groute.odb flow/scripts/droute.tcl flow/settings.tcl FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/8_route.odb: $(FLOW_BUILD)/8_route.sha256
+	$(call run_stage,8_route,$(OPENROAD_STAGE) flow/scripts/droute.tcl)
+
+route: $(FLOW_BUILD)/8_route.odb
+
+# Hand-off netlist, DEF and SDC
+$(FLOW_BUILD)/9_final.sha256: $(FLOW_BUILD)/8_route.odb flow/scripts/final.tcl flow/settings.tcl FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/9_final.odb: $(FLOW_BUILD)/9_final.sha256
+	$(call run_stage,9_final,$(OPENROAD_STAGE) flow/scripts/final.tcl)
+
+final: $(FLOW_BUILD)/9_final.odb
+
+# GDS
+# The register files have no layout of their own in the kit, so their cells stay empty in the GDS. The layer
+# file's LEF paths count from the DEF's folder.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_BUILD)/9_final.gds: $(FLOW_BUILD)/9_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(FLOW_BUILD)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(FLOW_BUILD)
+	$(call run_stage,9_gds,GDS_ALLOW_EMPTY='fakeregfile_32x46' klayout -zz -rd design_name=stq \
+		-rd in_def=$(FLOW_BUILD)/9_final.def -rd in_files="$(KIT_GDS)" -rd seal_file="" \
+		-rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py)
+
+gds: $(FLOW_BUILD)/9_final.gds
+
+# Hand-off views: abstract, parasitics and timing models by corner
+VIEWS_DIR := $(BUILD)/views
+
+views: $(FLOW_BUILD)/9_final.gds
+	@mkdir -p $(VIEWS_DIR)
+	$(foreach corner,SS TT FF,$(call run_stage,views_$(corner),VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$(corner) \
+		$(OPENROAD_STAGE) flow/scripts/views.tcl)
+	)
+	cp $(FLOW_BUILD)/9_final.gds $(FLOW_BUILD)/9_final.v $(FLOW_BUILD)/9_final.sdc $(VIEWS_DIR)/

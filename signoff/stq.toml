@@ -4,7 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/5_place.odb"
+odb = "build/flow/9_final.odb"
+gds = "build/flow/9_final.gds"
 
 # Modes
 [[mode]]
@@ -21,8 +22,12 @@ name = "fakeregfile_32x46"
 model = ["model/fakeregfile_32x46.sv"]
 
 # Power from the sustained workload
+# Feed points printed by scripts/feed_points.tcl: a bump every 50 um on each rail, each on the nearest M9 strap of
+# its net. The chip's bump map is not known to the block, so this grid is an assumption.
 [power]
 workload = "test=workload"
+sources.VDD = [["M9", 31.280, 25.000], ["M9", 74.480, 25.000], ["M9", 117.680, 25.000], ["M9", 31.280, 75.000], ["M9", 74.480, 75.000], ["M9", 117.680, 75.000], ["M9", 31.280, 125.000], ["M9", 74.480, 125.000]]
+sources.VSS = [["M9", 49.680, 50.000], ["M9", 92.880, 50.000], ["M9", 49.680, 100.000], ["M9", 92.880, 100.000], ["M9", 49.680, 150.000]]
 
 # Scan that the flow stitches
 [[inserted]]
@@ -30,3 +35,43 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the flops for scan flops and stitches 16 chains by location after global placement"
+
+# Crossings of the register slice
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.request_toggle", "u_csr.ack_toggle", "u_csr.armed"]
+reason = "The request toggle enters clk through u_csr.u_request_sync, and the acknowledge toggle and the core half's armed level enter aclk through u_csr.u_ack_sync and u_csr.u_up_sync. Each is a two-flop synchronizer without reset."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.cross_write", "u_csr.cross_index", "u_csr.cross_wdata", "u_csr.cross_wstrb", "u_csr.read_value"]
+to = ["u_csr.fwd_disable", "u_csr.perr_inject", "u_csr.err", "u_csr.read_value", "u_csr.s_axi_rdata"]
+reason = "The request fields are loaded at the edge that toggles the request and stay still until the access has been answered. The core side uses them only while the synchronized request differs from ack_toggle. The read value is loaded at the edge that toggles the acknowledge, and s_axi_rdata takes it only once the synchronized acknowledge equals request_toggle."
+
+# Reset synchronizers
+# Shift mode is not searched for crossings, and the block has no capture mode, so the reset has no test-mode entry.
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "aresetn"]
+to = ["u_core_reset.stage*", "u_core_reset_axi.stage*", "u_axi_reset.stage*", "u_axi_reset_core.stage*"]
+reason = "Each reset port clears both flops of its synchronizer in each clock asynchronously and is released after two edges of that clock. Only the synchronizer outputs reach the logic, which resets synchronously."
+
+# Structure listed on purpose
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "The slave answers only OKAY (0) and SLVERR (2), so bit 0 of each response is always 0."
+
+[[allow]]
+what = "unread_input"
+names = [
+    "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
+    "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]",
+    "s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[8]", "s_axi_wdata[9]",
+    "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]",
+    "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]",
+    "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
+    "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]",
+]
+reason = "Registers are addressed by word, so address bits 1:0 are ignored. The only writable bits are CTRL bits 1:0 and ERR bits 3:0, all in byte 0, so the upper write data and strobes 3:1 have no load."

@@ -27,7 +27,7 @@ proc count_instances {} {
 
 # Register file clock pins
 # The tree builder would put the 32 macro clock pins on a macro tree of their own, clocked well ahead of the
-# flops. They are taken off their nets here and hung afterwards on the nearest leaf of their own net's tree.
+# flops. They are taken off their nets here and hung on taps of the free tree afterwards.
 set block [ord::get_db_block]
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
@@ -48,48 +48,274 @@ puts "macro clock pins taken off the tree: [llength $macro_clock_pins]"
 
 # Tree
 # The platform's clock wire estimate is 51 ohm/um. The tree is routed from M4 up and mostly on M5 (19 ohm/um),
-# so its RC is estimated on M5.
+# so its RC is estimated on M5. The gated branches put about a dozen buffers between the pin and a flop, so the
+# tree uses SLVT buffers: every picosecond of insertion costs a tenth of a picosecond of hold and setup in OCV.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set cells_before_tree [count_instances]
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} \
     -sink_clustering_enable -apply_ndr none
 set tree_buffers [expr {[count_instances] - $cells_before_tree}]
 
-# Macro clock pins onto the nearest leaf
-foreach entry $macro_clock_pins {
-    lassign $entry iterm net_name
-    lassign [$iterm getAvgXY] found pin_x pin_y
+write_db $build/6_1_tree.odb
+
+# Propagated clocks on the new tree
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Mean late arrival at the registers, slow corner
+# Taps and sinks are compared by their late arrival, so the mean is taken the same way rather than midway
+# between early and late as for the port budgets.
+foreach clock {clk aclk} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    set mean($clock) [expr {$total / $count}]
+    puts "$clock mean late arrival at $count registers: [format %.1f $mean($clock)] ps"
+}
+set mean_arrival $mean(clk)
+
+# Clock taps
+# Every buffer of a tree is a tap, grouped by the net its branch starts from: the free tree of clk (also built as
+# clk_regs) or one clock gate's output. A sink is only ever moved within its own group.
+proc tap_group {inst_name} {
+    if {![regexp {^(?:clkbuf_leaf_\d+_|clkbuf_\d+_\d+__f_|clkbuf_\d+_\d+_\d+_|delaybuf_\d+_)(.+)$} $inst_name -> net]} {
+        return ""
+    }
+    if {$net eq "clk_regs"} {
+        return clk
+    }
+    return $net
+}
+
+set taps [dict create]
+foreach inst [$block getInsts] {
+    set group [tap_group [$inst getName]]
+    if {$group eq ""} {
+        continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$output eq "NULL" || $net eq "NULL"} {
+        continue
+    }
+    # A leaf tap drives registers, not only further buffers of the tree.
+    set leaf 0
+    foreach sink [$net getITerms] {
+        if {[$sink isInputSignal] && [tap_group [[$sink getInst] getName]] eq ""} {
+            set leaf 1
+        }
+    }
+    lassign [$inst getLocation] x y
+    set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+    dict lappend taps $group [list $net $x $y $arrival $leaf]
+}
+
+# Best tap of a group for a pin: nearest among those within the tolerance of the wanted arrival, or else the one
+# closest in arrival within reach. No tap takes more than a few moved sinks, so that the arrivals measured here
+# stay true once the sinks are on it.
+set tap_use [dict create]
+proc best_tap {group pin_x pin_y wanted tolerance reach leaf_only limit} {
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
     set nearest ""
     set nearest_distance 1e18
-    foreach inst [$block getInsts] {
-        if {![string match "clkbuf_leaf_*_$net_name" [$inst getName]]} {
+    set closest ""
+    set closest_error 1e18
+    foreach tap [dict get $::taps $group] {
+        lassign $tap net x y arrival leaf
+        if {$leaf_only && !$leaf} {
             continue
         }
-        lassign [$inst getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $nearest_distance} {
+        if {[dict exists $::tap_use $net] && [dict get $::tap_use $net] >= $limit} {
+            continue
+        }
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($units)}]
+        if {$distance > $reach} {
+            continue
+        }
+        set error [expr {abs($arrival - $wanted)}]
+        if {$error <= $tolerance && $distance < $nearest_distance} {
             set nearest_distance $distance
-            set nearest $inst
+            set nearest $tap
+        }
+        if {$error < $closest_error} {
+            set closest_error $error
+            set closest $tap
         }
     }
     if {$nearest eq ""} {
-        set target [$block findNet $net_name]
-    } else {
-        foreach term [$nearest getITerms] {
-            if {[$term isOutputSignal]} {
-                set target [$term getNet]
+        set nearest $closest
+    }
+    if {$nearest ne ""} {
+        dict incr ::tap_use [lindex $nearest 0]
+    }
+    return $nearest
+}
+
+# Register file clocks
+# Each macro clock pin loads 25 fF, some fifty flop clock pins' worth, so each gets a buffer of its own beside
+# the macro, fed from a tap that arrives one buffer delay ahead of the time wanted. Write clocks take the mean
+# arrival, since the write data leave the allocation stage with little setup to spare. Read clocks run early so
+# that the read address, which has setup to spare, needs no hold buffers for the macro's 50 ps hold, and the read
+# data leave earlier.
+set read_clock_advance 60
+set macro_buffer_delay 25
+set macro_reach 60
+set macro_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+set macro_buffers {}
+set index 0
+foreach entry $macro_clock_pins {
+    lassign $entry iterm net_name
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set target $mean_arrival
+    if {[[$iterm getMTerm] getName] eq "rclk"} {
+        set target [expr {$mean_arrival - $read_clock_advance}]
+    }
+    set tap [best_tap clk $pin_x $pin_y [expr {$target - $macro_buffer_delay}] 10 $macro_reach 0 2]
+    if {$tap eq ""} {
+        error "no clock tap within $macro_reach um of [[$iterm getInst] getName]"
+    }
+    set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_macro_$index]
+    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_macro_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [lindex $tap 0]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    lappend macro_buffers [list $buffer $iterm $target $tap]
+    incr index
+}
+
+# The buffer's delay depends on its wire to the macro, so each buffer is moved once to a tap that makes up the
+# error measured on the first choice.
+estimate_parasitics -placement
+foreach entry $macro_buffers {
+    lassign $entry buffer iterm target tap
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set error [expr {[get_property $pin arrival_max_rise] - $target}]
+    if {abs($error) <= 10} {
+        continue
+    }
+    dict incr tap_use [lindex $tap 0] -1
+    set better [best_tap clk $pin_x $pin_y [expr {[lindex $tap 3] - $error}] 10 $macro_reach 0 2]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [lindex $better 0]
+}
+global_connect
+
+proc report_arrivals {title} {
+    estimate_parasitics -placement
+    set total 0.0
+    set count 0
+    set earliest 1e9
+    set latest 0
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        set total [expr {$total + $arrival}]
+        incr count
+        set earliest [expr {min($earliest, $arrival)}]
+        set latest [expr {max($latest, $arrival)}]
+    }
+    puts [format "%s: clk late arrival at %d registers, mean %.1f, earliest %.1f, latest %.1f ps" $title $count \
+        [expr {$total / $count}] $earliest $latest]
+    foreach pin_name {rclk wclk} {
+        set arrivals {}
+        foreach pin [get_pins -hierarchical */$pin_name] {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+        puts [format "%s: %s late arrival at %d macros, %.1f to %.1f ps" $title $pin_name [llength $arrivals] \
+            [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    }
+}
+report_arrivals "register file clocks buffered"
+
+# Port registers
+# Port budgets count from the mean arrival, so a register on a port path that the tree put far from the mean is
+# moved to a tap of its own branch that arrives nearer to it.
+set port_tolerance 20
+set port_reach 40
+set control_ports {clk aclk rst_n aresetn scan_en scan_mode scan_in*}
+proc port_list {ports skip} {
+    set kept {}
+    foreach port $ports {
+        set name [get_full_name $port]
+        set listed 0
+        foreach pattern $skip {
+            if {[string match $pattern $name]} {
+                set listed 1
             }
         }
+        if {!$listed} {
+            lappend kept $port
+        }
     }
-    $iterm connect $target
+    return $kept
 }
-write_db $build/6_1_tree.odb
+set inputs [port_list [all_inputs] $control_ports]
+set outputs [port_list [all_outputs] {scan_out*}]
+set port_registers [dict create]
+foreach cell [concat [get_fanout -from $inputs -flat -endpoints_only -only_cells] \
+        [get_fanin -to $outputs -flat -startpoints_only -only_cells]] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL"} {
+        dict set port_registers [$inst getName] $inst
+    }
+}
+set moved_registers 0
+set far_registers 0
+dict for {name inst} $port_registers {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+        continue
+    }
+    set wanted $mean(clk)
+    if {[string match "*aclk*" [[$clock_pin getNet] getName]]} {
+        set wanted $mean(aclk)
+    }
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    set error [expr {abs($arrival - $wanted)}]
+    if {$error <= $port_tolerance} {
+        continue
+    }
+    incr far_registers
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set group [tap_group [[$driver getInst] getName]]
+    if {$group eq ""} {
+        continue
+    }
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    set tap [best_tap $group $pin_x $pin_y $wanted $port_tolerance $port_reach 1 4]
+    if {$tap eq ""} {
+        continue
+    }
+    if {abs([lindex $tap 3] - $wanted) >= $error - 5} {
+        dict incr tap_use [lindex $tap 0] -1
+        continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect [lindex $tap 0]
+    incr moved_registers
+}
+puts "port registers: [dict size $port_registers], off the mean by more than $port_tolerance ps: $far_registers, moved: $moved_registers"
+report_arrivals "port registers moved"
+write_db $build/6_2_taps.odb
 
 # Constraints after the tree
 # The port budgets count from the mean clock arrival at the registers once ::clock_tree_built is set, so the
 # constraints are read again with propagated clocks.
-set ::clock_tree_built 1
 foreach sdc $flow_sdc_files {
     read_sdc $sdc
 }
@@ -116,30 +342,14 @@ report_clock_skew -setup > $reports/cts_skew.txt
 report_clock_skew -hold >> $reports/cts_skew.txt
 catch {report_clock_latency -clock {clk aclk} > $reports/cts_latency.txt}
 
-# Setup and hold repair
-# Setup keeps the 60 ps of placement as margin. Hold is repaired at both corners at once.
+# Setup repair
+# Setup keeps 40 of the 60 ps of placement margin for global route. Hold follows in a stage of its own.
 repair_design
 set cells_before_setup [count_instances]
-repair_timing -setup -setup_margin 60
+repair_timing -setup -setup_margin 40
 set setup_buffers [expr {[count_instances] - $cells_before_setup}]
 write_timing $summary "after setup repair"
-set cells_before_hold [count_instances]
-repair_timing -hold -hold_margin 10
-set hold_buffers [expr {[count_instances] - $cells_before_hold}]
-write_timing $summary "after hold repair"
-
-detailed_placement
-check_placement -verbose
-write_db $build/6_cts.odb
-
-# Timing after legalization
-estimate_parasitics -placement
-write_timing $summary "after detailed placement"
 set report [open $summary a]
-puts $report "cells added: tree $tree_buffers, setup repair $setup_buffers, hold repair $hold_buffers"
+puts $report "cells added: tree $tree_buffers, setup repair $setup_buffers"
 close $report
-report_clock_skew -setup > $reports/cts_skew.txt
-report_clock_skew -hold >> $reports/cts_skew.txt
-catch {report_clock_latency -clock {clk aclk} > $reports/cts_latency.txt}
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/cts_setup_paths.txt
-report_checks -path_delay min -group_path_count 5 -corner fast -digits 1 > $reports/cts_hold_paths.txt
+write_db $build/6_3_setup.odb

@@ -28,8 +28,9 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 
 # Route
 set congestion_file $reports/groute_congestion.rpt
+pin_access
 global_route -congestion_report_file $congestion_file -allow_congestion -verbose
-write_db $build/7_groute.odb
+write_db $build/7_1_groute.odb
 
 # Where the overflow sits
 # Each overflowing gcell is put in one region: the west band of load port logic, a channel between two
@@ -93,12 +94,43 @@ foreach key [lsort [array names overflow]] {
 }
 
 # Timing on global route parasitics
-estimate_parasitics -global_routing
-foreach corner {slow fast} {
-    set setup [sta::worst_slack -corner $corner -max]
-    set total [sta::total_negative_slack -corner $corner -max]
-    set hold [sta::worst_slack -corner $corner -min]
-    puts $report "$corner: worst setup [format %.1f $setup] ps, total negative setup [format %.1f $total] ps,\
-        worst hold [format %.1f $hold] ps"
+proc write_timing {report title} {
+    puts $report $title
+    foreach corner {slow fast} {
+        set setup [sta::worst_slack -corner $corner -max]
+        set total [sta::total_negative_slack -corner $corner -max]
+        set hold [sta::worst_slack -corner $corner -min]
+        puts $report "  $corner: worst setup [format %.1f $setup] ps, total negative setup [format %.1f $total] ps,\
+            worst hold [format %.1f $hold] ps"
+    }
+    flush $report
 }
+set_dont_use $dont_use_cells
+estimate_parasitics -global_routing
+write_timing $report "after global route"
+
+# Repair on routed estimates
+# Each repair moves cells, so the routes of the nets it touched are redone incrementally.
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/groute_congestion_design.rpt
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 20
+# Hold repair stalls on the misses that it cannot mend and keeps adding buffers, so it is capped as after the tree.
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose} message]} {
+    if {![string match "*RSZ-0060*" $message]} {
+        error $message
+    }
+    puts $report "hold repair stopped at its buffer cap"
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/groute_congestion_timing.rpt
+estimate_parasitics -global_routing
+write_timing $report "after repair"
 close $report
+check_placement -verbose
+write_db $build/7_groute.odb
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/groute_setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -corner fast -digits 1 > $reports/groute_hold_paths.txt

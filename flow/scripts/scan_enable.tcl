@@ -50,9 +50,10 @@ while {[llength $loads] > $limit} {
     set next {}
     set index 0
     foreach cluster [clusters $loads $limit] {
+        # Verilog forbids an instance and a net of the same name, so the buffer and its net differ.
         set name "scan_enable_${level}_$index"
         set net [odb::dbNet_create $block $name]
-        set buffer [odb::dbInst_create $block [expr {$level ? $trunk_buffer : $leaf_buffer}] $name]
+        set buffer [odb::dbInst_create $block [expr {$level ? $trunk_buffer : $leaf_buffer}] ${name}_buffer]
         set x 0
         set y 0
         foreach load $cluster {

@@ -1,0 +1,30 @@
+# stq hand-off views of the routed database
+source flow/settings.tcl
+set build $::env(FLOW_BUILD)
+set reports $::env(FLOW_REPORTS)
+set_thread_count $::env(FLOW_THREADS)
+
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+define_corners slow fast
+foreach lib [corner_libraries SS] {
+    read_liberty -corner slow $lib
+}
+foreach lib [corner_libraries FF] {
+    read_liberty -corner fast $lib
+}
+read_db $build/8_route.odb
+
+# Database and DEF
+global_connect
+check_placement -verbose
+write_db $build/9_final.odb
+write_def $build/9_final.def
+
+# Netlist and constraints
+write_verilog -remove_cells $fill_masters $build/9_final.v
+set ::clock_tree_built 1
+foreach sdc $flow_sdc_files {
+    read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+write_sdc -no_timestamp $build/9_final.sdc
