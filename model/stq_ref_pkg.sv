@@ -505,8 +505,8 @@ package stq_ref_pkg;
           fail($sformatf("ld%0d_rsp_valid with no result due (seq %0d)", p, out_ld_rsp_seq[p]));
         end else if (out_ld_rsp_seq[p] != head.seq || out_ld_rsp_status[p] != head.status
                      || out_ld_rsp_data[p] != head.data || out_ld_rsp_perr[p] != head.perr) begin
-          fail($sformatf({"ld%0d result seq %0d %s data %h perr %0d, ",
-                          "expected seq %0d %s data %h perr %0d (load taken in cycle %0d)"},
+          // One literal, since Verilator reads a concatenated format as a number.
+          fail($sformatf("ld%0d result seq %0d %s data %h perr %0d, expected seq %0d %s data %h perr %0d (load taken in cycle %0d)",
                          p, out_ld_rsp_seq[p], load_status_name(out_ld_rsp_status[p]), out_ld_rsp_data[p],
                          out_ld_rsp_perr[p], head.seq, load_status_name(head.status), head.data, head.perr,
                          head.taken));
@@ -552,8 +552,7 @@ package stq_ref_pkg;
           fail("dr_valid with no committed store to drain");
         end else if (out_dr_addr != head.addr || out_dr_mask != head.mask || out_dr_data != head.data
                      || out_dr_perr != head.perr) begin
-          fail($sformatf({"drain addr %h mask %h data %h perr %0d, ",
-                          "expected addr %h mask %h data %h perr %0d (seq %0d, bank %0d entry %0d)"},
+          fail($sformatf("drain addr %h mask %h data %h perr %0d, expected addr %h mask %h data %h perr %0d (seq %0d, bank %0d entry %0d)",
                          out_dr_addr, out_dr_mask, out_dr_data, out_dr_perr, head.addr, head.mask, head.data,
                          head.perr, head.seq, head.bank, head.entry));
         end

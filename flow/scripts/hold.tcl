@@ -40,18 +40,18 @@ foreach term [$block getBTerms] {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set buffer_net [odb::dbNet_create $block scan_port_net_$index]
+    # The port keeps its net, whose name may be the port's own, and the cells on the other side move to the new
+    # net. Moving the port instead would leave an inner net named like the port, which a netlist cannot tell apart.
+    foreach cell_pin [$port_net getITerms] {
+        $cell_pin disconnect
+        $cell_pin connect $buffer_net
+    }
     if {[$term getIoType] eq "INPUT"} {
-        foreach load [$port_net getITerms] {
-            $load disconnect
-            $load connect $buffer_net
-        }
         [$buffer findITerm A] connect $port_net
         [$buffer findITerm Y] connect $buffer_net
     } else {
-        $term disconnect
-        $term connect $buffer_net
-        [$buffer findITerm A] connect $port_net
-        [$buffer findITerm Y] connect $buffer_net
+        [$buffer findITerm A] connect $buffer_net
+        [$buffer findITerm Y] connect $port_net
     }
     incr index
 }
