@@ -59,7 +59,12 @@ set max_routing_layer M7
 set clock_min_routing_layer M4
 
 # Fill
-# Every flavour has the same decap and filler outlines, so the R flavour alone is used.
-set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R \
-    FILLERxp5_ASAP7_75t_R}
+# The filler must match the implant of its neighbours, so every flavour that synthesis maps to has its decaps
+# and fillers here. Decaps come first, so that the gaps near busy logic hold supply capacitance.
+set fill_cells {}
+foreach flavour {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
 set fill_masters {DECAP* FILLER* TAPCELL*}

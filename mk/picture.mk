@@ -1,7 +1,7 @@
-# Layout picture for the README, from the placed database
+# Layout picture for the README, from the routed database
 
-PICTURE_DB ?= $(BUILD)/flow/5_place.odb
-PICTURE_PNG ?= doc/img/stq_placed.png
+PICTURE_DB ?= $(BUILD)/flow/9_final.odb
+PICTURE_PNG ?= doc/img/stq_routed.png
 
 .PHONY: picture
 picture: $(PICTURE_DB)
