@@ -1000,3 +1000,17 @@ no idle cycle leaves pending work untouched, since a liveness proof over its
 states would have run past five minutes. Neither model covers parity,
 ``fwd_disable``, the load result queue, the register slice or reset, which the
 testbench alone covers.
+
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit ``afcb2a5`` (Share one output queue between the
+load ports, the store ports and the drain), the last commit that changed
+``rtl/``. It has run through synthesis, placement, the clock tree and routing,
+the bench passes all 12 runs on it, and coverage is 99.6% of lines and 99.5%
+of branches. In the first whole sign-off run (``signoff-1``) the routed
+netlist was proved equal to this RTL, with ``scan_en`` at 0, and the bench
+passed on it. From here on a change to ``rtl/`` needs a reason from a report,
+a review or a failing test, and its commit message gives that reason.
+

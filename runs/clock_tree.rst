@@ -125,6 +125,35 @@ Results
      - 0
      - -53.9
      - -20,829
+   * - ``hold-1``, scan ports buffered, before hold repair
+     - SS
+     - +40.4
+     - 0
+     - -59.2
+     - -17,837
+   * - ``hold-1``, scan ports buffered, before hold repair
+     - FF
+     - +254.6
+     - 0
+     - -48.6
+     - -20,690
+   * - ``hold-1``, after 2,050 hold buffers and legalization
+     - SS
+     - +34.5
+     - 0
+     - -11.8
+     - -221
+   * - ``hold-1``, after 2,050 hold buffers and legalization
+     - FF
+     - +253.9
+     - 0
+     - -26.0
+     - -3,193
+
+In ``hold-1`` the repair reached its cap of 2,050 buffers (3% of the
+instances, +1.3% of the area) while the total was still falling, about 20 ps
+for every ten buffers at the end. Global route takes the rest (see the routing
+record).
 
 The worst setup endpoints after the tree are the scan enables of the AXI
 slave's flops. The flow leaves ``scan_en`` free with a 530 ps input delay

@@ -100,3 +100,66 @@ typical-only view and are estimates.
      - not routed
      - not recorded
      - ``first_clock_tree.rst``
+   * - ``place-e16r``
+     - placement rebuilt from the current RTL, as ``place-e16q``
+     - +58.5
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 52.3% of the L
+     - ``clock_tree.rst``
+   * - ``cts-2``
+     - clock tree, LVT, register file pins on taps (stale placement)
+     - -190.7 after the tree
+     - -19,857 after the tree
+     - -81.1 (SS) after the tree, repair stopped
+     - not routed
+     - not routed
+     - not recorded
+     - ``clock_tree.rst``
+   * - ``cts-3``
+     - clock tree, SLVT, buffered register file pins, setup repair
+     - +38.4 after setup repair
+     - 0
+     - -70.6 (SS), -53.9 (FF) before hold repair
+     - not routed
+     - not routed
+     - not recorded
+     - ``clock_tree.rst``
+   * - ``hold-1``
+     - hold repair, scan ports buffered, capped at 3%
+     - +34.5
+     - 0
+     - -11.8 (SS), -26.0 (FF)
+     - not routed
+     - not routed
+     - not recorded
+     - ``clock_tree.rst``
+   * - ``groute-1``
+     - global route with incremental repair
+     - +23.4
+     - 0
+     - +5.6 (SS), -6.2 (FF)
+     - 0 on every layer
+     - not routed
+     - not recorded
+     - ``routing.rst``
+   * - ``route-1``
+     - detailed route, fill and GDS
+     - see ``signoff-1``
+     - see ``signoff-1``
+     - see ``signoff-1``
+     - 0 (global route)
+     - 0 router violations
+     - 9,537 (48.5% utilization)
+     - ``routing.rst``
+   * - ``signoff-1``
+     - whole ``signoff run``, both modes, SS, TT and FF, extracted
+     - -65.0 (SS)
+     - -4,904 (SS)
+     - -10.8 (FF), -1.4 (SS)
+     - 0
+     - 0 judged markers
+     - 9,537
+     - ``signoff.rst``

@@ -1,0 +1,18 @@
+name,figure,value
+stq,bench_drain_per_kcycle,1000
+stq,bench_load_latency_cycles,6
+stq,bench_search_per_kcycle,3000
+stq,bench_store_write_per_kcycle,2000
+stq,cell_area_um2,9536.62
+stq,core_area_um2,23294.4
+stq,die_area_um2,23962.5
+stq,excepted_endpoints,322
+stq,exceptions,15
+stq,hold_slack_ns,-0.010811
+stq,max_delays_ns,1.176
+stq,period_ns,1.176
+stq,power_mw,116.973
+stq,setup_slack_ns,-0.064955
+stq,synth_cells,58103
+stq,timed_endpoints,41352
+stq,wire_length_um,604849
