@@ -163,3 +163,12 @@ typical-only view and are estimates.
      - 0 judged markers
      - 9,537
      - ``signoff.rst``
+   * - ``signoff-2``
+     - whole ``signoff run`` with the new pending list: SIGNOFF OPEN
+     - -65.0 (SS)
+     - -4,904 (SS)
+     - -10.8 (FF)
+     - 0
+     - 0 judged markers
+     - 9,537
+     - ``signoff.rst``

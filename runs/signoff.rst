@@ -151,6 +151,19 @@ check:
 The clock script's extraction gives a mean of 202 ps at SS without OCV where
 sign-off gives 333 ps. We have not found out why the two differ.
 
+Second whole run
+----------------
+
+Run ``signoff-2`` repeated the whole run with the new pending list and without
+``--record``. It took 34 minutes on 8 jobs, alongside a CI trial, and ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN stq (not signed off): 25 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its ``record`` check found all 19 main figures within 2% of
+``runs/signoff.csv``.
+
 Not run
 -------
 

@@ -6,7 +6,7 @@
 
 The picture is the routed design (run `route-1`), drawn by `make picture`. The hatched corner at the top right is the notch, and the M8 and M9 supply mesh covers the rest.
 
-The design is **not signed off**. The first whole `signoff run` (run `signoff-1`) ended with four checks open (slack, electrical, clocks and IR drop); the rest passed, and every check that failed stands in `signoff/pending` with its figure. The RTL is frozen (see the plan, section RTL freeze).
+The design is **not signed off**. The whole `signoff run` in both modes (run `signoff-2`) ends SIGNOFF OPEN: 25 checks pass, and four are open (slack, electrical, clocks and IR drop), each in `signoff/pending` with its figure. The run before it (`signoff-1`, record `runs/signoff.rst`) measured the same figures and failed only on stale rows of that list. The RTL is frozen (see the plan, section RTL freeze).
 
 ## Targets and results
 
