@@ -74,7 +74,7 @@ VIEWS_DIR := $(BUILD)/views
 
 views: $(FLOW_BUILD)/9_final.gds
 	@mkdir -p $(VIEWS_DIR)
-	$(foreach corner,SS TT FF,$(call run_stage,views_$(corner),VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$(corner) \
-		$(OPENROAD_STAGE) flow/scripts/views.tcl)
-	)
+	$(call run_stage,views_SS,VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=SS $(OPENROAD_STAGE) flow/scripts/views.tcl)
+	$(call run_stage,views_TT,VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=TT $(OPENROAD_STAGE) flow/scripts/views.tcl)
+	$(call run_stage,views_FF,VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=FF $(OPENROAD_STAGE) flow/scripts/views.tcl)
 	cp $(FLOW_BUILD)/9_final.gds $(FLOW_BUILD)/9_final.v $(FLOW_BUILD)/9_final.sdc $(VIEWS_DIR)/

@@ -167,6 +167,8 @@ Its ``record`` check found all 19 main figures within 2% of
 Not run
 -------
 
-* ``make views`` (abstract, SPEF and timing models) and ``make signoff`` as
-  one command from a clean checkout were not run.
+* ``make signoff`` was not run as one command from a clean checkout. ``make
+  views`` ran on this database afterwards (6.8 minutes for the abstract, the
+  SPEF and a timing model at SS, TT and FF), and its views were not checked
+  against anything.
 * The ECO for the late kit release has not started.

@@ -43,7 +43,7 @@ Open, each in `signoff/pending` with its figure:
 - clock pin slew on 72 pins at TT;
 - static IR drop, where the grid has not yet been sized from a drop analysis and the macro model adds its own power to the 1.2 mW the specification counts.
 
-Also open: the project's clock check finds the register files' write and read clocks just outside their windows after extraction (by up to 6 ps), the hand-off views (`make views`) have not been run, and the late kit ECO has not started.
+Also open: the project's clock check finds the register files' write and read clocks just outside their windows after extraction (by up to 6 ps), `make signoff` has not been run as one command from a clean checkout, and the late kit ECO has not started. `make views` wrote the abstract, the SPEF and a timing model for each corner of `route-1` in 6.8 minutes; the views were not checked against anything yet.
 
 ## Use
 
