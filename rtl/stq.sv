@@ -270,14 +270,14 @@ module stq
   assign {st1_rsp_status, st0_rsp_status} = st_rsp_status;
 
   logic [STORE_PORTS-1:0]             store_valid;
-  logic [STORE_PORTS-1:0][ADDR_W-1:0] store_addr;
-  logic [STORE_PORTS-1:0][TAG_W-1:0]  store_tag;
   logic [STORE_PORTS-1:0][BANK_W-1:0] store_bank;
-  logic [STORE_PORTS-1:0][MASK_W-1:0] store_mask;
   logic [STORE_PORTS-1:0][DATA_W-1:0] store_data;
   logic [STORE_PORTS-1:0][MASK_W-1:0] store_parity;
   logic [STORE_PORTS-1:0][SEQ_W-1:0]  store_seq;
   logic [STORE_PORTS-1:0][1:0]        store_status;
+  logic [STORE_PORTS-1:0][BANKS-1:0][TAG_W-1:0]  bank_tag;
+  logic [STORE_PORTS-1:0][BANKS-1:0][MASK_W-1:0] bank_mask;
+  logic [STORE_PORTS-1:0][BANKS-1:0][SEQ_W-1:0]  bank_seq;
   logic [STORE_PORTS-1:0]             event_st_written;
   logic [STORE_PORTS-1:0]             event_st_replay_bank;
   logic [STORE_PORTS-1:0]             event_st_replay_full;
@@ -298,19 +298,19 @@ module stq
       .rsp_seq           (st_rsp_seq[p]),
       .rsp_status        (st_rsp_status[p]),
       .store_valid       (store_valid[p]),
-      .store_addr        (store_addr[p]),
-      .store_mask        (store_mask[p]),
+      .store_bank        (store_bank[p]),
       .store_data        (store_data[p]),
       .store_parity      (store_parity[p]),
       .store_seq         (store_seq[p]),
       .store_status      (store_status[p]),
+      .bank_tag          (bank_tag[p]),
+      .bank_mask         (bank_mask[p]),
+      .bank_seq          (bank_seq[p]),
       .event_written     (event_st_written[p]),
       .event_replay_bank (event_st_replay_bank[p]),
       .event_replay_full (event_st_replay_full[p])
     );
 
-    assign store_tag[p] = store_addr[p][ADDR_W-1:BANK_W];
-    assign store_bank[p] = store_addr[p][BANK_W-1:0];
   end
 
   // route
@@ -318,6 +318,7 @@ module stq
   logic [SEQ_W-1:0]       flush_seq;
   logic [BANKS-1:0]       has_free;
   logic [BANKS-1:0]       write_go;
+  logic [BANKS-1:0]       write_request;
   logic [BANKS-1:0]       write_port;
   logic [STORE_PORTS-1:0] parity_flip;
 
@@ -335,6 +336,14 @@ module stq
     .store_status (store_status),
     .inject_used  (inject_used)
   );
+
+  // The register files' write clocks open for any store in its write stage to
+  // their bank. That needs only the port registers, while the route's decision
+  // comes late in the cycle and still drives the write enables.
+  for (genvar b = 0; b < BANKS; b++) begin : g_write_request
+    assign write_request[b] = (store_valid[0] && (store_bank[0] == BANK_W'(b)))
+                           || (store_valid[1] && (store_bank[1] == BANK_W'(b)));
+  end
 
   // commit and flush registers, drain order
   logic [1:0]                          commit_valid;
@@ -393,13 +402,14 @@ module stq
       .fwd_parity    (fwd_parity[b]),
       .fwd_hit       (fwd_hit[b]),
       .fwd_cover     (fwd_cover[b]),
+      .write_request (write_request[b]),
       .write_go      (write_go[b]),
       .write_port    (write_port[b]),
-      .store_tag     (store_tag),
-      .store_mask    (store_mask),
+      .store_tag     ({bank_tag[1][b], bank_tag[0][b]}),
+      .store_mask    ({bank_mask[1][b], bank_mask[0][b]}),
       .store_data    (store_data),
       .store_parity  (store_parity),
-      .store_seq     (store_seq),
+      .store_seq     ({bank_seq[1][b], bank_seq[0][b]}),
       .parity_flip   (parity_flip),
       .has_free      (has_free[b]),
       .commit_valid  (commit_valid),

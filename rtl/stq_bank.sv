@@ -22,6 +22,7 @@ module stq_bank
   output logic                                fwd_hit,
   output logic                                fwd_cover,
 
+  input  logic                                write_request,
   input  logic                                write_go,
   input  logic                                write_port,
   input  logic [STORE_PORTS-1:0][TAG_W-1:0]   store_tag,
@@ -411,9 +412,11 @@ module stq_bank
 
   stq_sram_32x46 u_fwd_low (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (fwd_read),
     .read_address  (fwd_index),
     .read_data     (fwd_low),
+    .write_request (write_request),
     .write_enable  (written),
     .write_address (write_index),
     .write_data    (word_low)
@@ -421,9 +424,11 @@ module stq_bank
 
   stq_sram_32x46 u_fwd_high (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (fwd_read),
     .read_address  (fwd_index),
     .read_data     (fwd_high),
+    .write_request (write_request),
     .write_enable  (written),
     .write_address (write_index),
     .write_data    (word_high)
@@ -431,9 +436,11 @@ module stq_bank
 
   stq_sram_32x46 u_drain_low (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (drain_read),
     .read_address  (drain_index),
     .read_data     (drain_low),
+    .write_request (write_request),
     .write_enable  (written),
     .write_address (write_index),
     .write_data    (word_low)
@@ -441,9 +448,11 @@ module stq_bank
 
   stq_sram_32x46 u_drain_high (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (drain_read),
     .read_address  (drain_index),
     .read_data     (drain_high),
+    .write_request (write_request),
     .write_enable  (written),
     .write_address (write_index),
     .write_data    (word_high)

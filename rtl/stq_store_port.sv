@@ -1,7 +1,8 @@
 // Store port. The request register at the south edge holds a store for exactly
 // its write stage, with byte parity already generated, and the status that the
 // route returns at the end of that cycle goes into a response queue of SQ_DEPTH
-// stores whose head drives the outputs. The request ready counts stores taken
+// stores whose head drives the outputs. The fields that the banks' entries
+// load are also held in one copy per bank. The request ready counts stores taken
 // and not yet handed over, so the queue never overflows.
 module stq_store_port
   import stq_pkg::*;
@@ -23,12 +24,16 @@ module stq_store_port
   output logic [1:0]        rsp_status,
 
   output logic              store_valid,
-  output logic [ADDR_W-1:0] store_addr,
-  output logic [MASK_W-1:0] store_mask,
+  output logic [BANK_W-1:0] store_bank,
   output logic [DATA_W-1:0] store_data,
   output logic [MASK_W-1:0] store_parity,
   output logic [SEQ_W-1:0]  store_seq,
   input  logic [1:0]        store_status,
+
+  // the fields that every entry of a bank loads, in one copy per bank
+  output logic [BANKS-1:0][TAG_W-1:0]  bank_tag,
+  output logic [BANKS-1:0][MASK_W-1:0] bank_mask,
+  output logic [BANKS-1:0][SEQ_W-1:0]  bank_seq,
 
   output logic              event_written,
   output logic              event_replay_bank,
@@ -65,11 +70,39 @@ module stq_store_port
   end
 
   always_ff @(posedge port_clk) begin
-    store_addr <= req_addr;
-    store_mask <= req_mask;
+    store_bank <= req_addr[BANK_W-1:0];
     store_data <= req_data;
     store_parity <= byte_parity(req_data);
     store_seq <= req_seq;
+  end
+
+  // Per-bank copies of the tag, mask and sequence number. Each bank compares
+  // the sequence number with all its entries and loads all three into the
+  // allocated entry, so one register a port would drive every entry of four
+  // bank stripes. A copy is loaded only by a store to its bank, which is the
+  // only store that its bank reads from this port.
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_copy
+    logic              copy_clk;
+    logic [TAG_W-1:0]  copy_tag;
+    logic [MASK_W-1:0] copy_mask;
+    logic [SEQ_W-1:0]  copy_seq;
+
+    stq_clock_gate u_copy_gate (
+      .clk       (clk),
+      .enable    (take && (req_addr[BANK_W-1:0] == BANK_W'(b))),
+      .scan_en   (scan_en),
+      .gated_clk (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      copy_tag <= req_addr[ADDR_W-1:BANK_W];
+      copy_mask <= req_mask;
+      copy_seq <= req_seq;
+    end
+
+    assign bank_tag[b] = copy_tag;
+    assign bank_mask[b] = copy_mask;
+    assign bank_seq[b] = copy_seq;
   end
 
   always_ff @(posedge clk) begin

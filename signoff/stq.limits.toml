@@ -99,3 +99,8 @@ min = 1000
 [[goal]]
 figure = "bench_load_latency_cycles"
 max = 6
+
+# Outline at RTL freeze: the L sized for 50% starting utilization, bounding box 138.672 x 172.800 um
+[[goal]]
+figure = "die_area_um2"
+max = 23963
