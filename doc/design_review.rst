@@ -304,3 +304,75 @@ The third is row 1 of the table above at one more timing.
      - ``+test=credits`` (this timing, once with the response held back by
        ``st1_rsp_ready`` and once with a core that returns the credit at the
        flush, which sets ``ERR.credit_overrun``)
+
+Register file clock gates and per-bank store copies
+----------------------------------------------------
+
+After the first sign-off the RTL changed in two places. Each register file's
+read and write clocks got a clock gate of their own, because the macro's model
+charges every clock edge, and each store port got one copy of tag, mask and
+sequence number per bank, because one register drove all four bank stripes. An
+independent review read both changes against the plan, the interface, the
+macro's model and Liberty view and the constraints, before the flow ran on
+them. It compared the old and new register file wrappers side by side over
+200,000 random cycles in Icarus and Verilator, with no mismatch. It ran no
+flow or timing, so its figures are Liberty estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Finding
+     - Severity
+     - Action
+     - Checked by
+   * - 1
+     - The clock tree stage took the macro clock pins off their nets and hung
+       them on buffers of the free tree. With the gates in place, that would
+       clock the macros ungated and leave the 32 gates driving nothing.
+     - fault
+     - The stage now takes each gate's clock input off the tree and hangs the
+       gate on a tap of the free tree instead.
+     - clock tree record, power in the next sign-off
+   * - 2
+     - An ``ICGx1`` on a 25 fF macro clock pin gives about 220 ps of slew at
+       TT, against 60 ps allowed.
+     - risk
+     - A ``BUFx8`` stays beside each macro pin, behind its gate.
+     - ``clocks`` in sign-off
+   * - 3
+     - The write enable reaches a clock gate, which needs its enable about
+       64 ps before the edge at SS. Behind the route's decision this costs the
+       allocation stage about 80 ps.
+     - risk
+     - The write gate opens for any store in its write stage to the bank,
+       from the port registers, and ``wen_in`` keeps the route's decision.
+     - bench, ``slack`` in sign-off
+   * - 4
+     - The gates' clocks must leave the tree about 65 ps ahead of the macro
+       edge, and the taps near the macros are mostly leaves near the mean.
+     - risk
+     - The gate's clock input loads only 2 fF, so its tap may lie up to
+       120 um away.
+     - the project's clock check (register file windows)
+   * - 5
+     - Each copy gate's enable comes from an input port through the bank
+       compare of two address bits.
+     - note
+     - None. The enable has about 580 ps left after the port budget.
+     - ``slack`` in sign-off
+   * - 6
+     - The function is unchanged: reads hold their last word, writes, a read
+       and write of one word in one cycle, reset and shift all behave as
+       before. A bank reads a port's copy only when that port's store goes to
+       the bank, which is exactly when the copy was loaded.
+     - note
+     - None.
+     - bench, ``equiv`` and ``rtl`` in sign-off
+   * - 7
+     - The constraints name no macro or wrapper pin, and the gates' own setup
+       and hold come from their Liberty view, as for the other gates.
+     - note
+     - None.
+     - ``sdc`` and ``constrained`` in sign-off

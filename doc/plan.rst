@@ -122,8 +122,8 @@ Every module lives in its own file under ``rtl/``, and the parameters live in
        drain read
    * - ``stq_store_port``
      - 2
-     - store request register, parity generation, response queue of
-       ``SQ_DEPTH``
+     - store request register, one copy of tag, mask and sequence number per
+       bank, parity generation, response queue of ``SQ_DEPTH``
    * - ``stq_store_route``
      - 1
      - bank choice. With both stores on one bank, the older writes and the
@@ -142,7 +142,8 @@ Every module lives in its own file under ``rtl/``, and the parameters live in
      - AXI4-Lite slave and registers, crossing to ``clk``
    * - ``stq_sram_32x46``
      - 16
-     - wrapper of ``fakeregfile_32x46``
+     - wrapper of ``fakeregfile_32x46``, with a clock gate on each of its
+       two clocks
    * - ``stq_clock_gate``
      - many
      - wrapper of ``ICGx1_ASAP7_75t_R``
@@ -225,7 +226,12 @@ cycle 1. The store port has already generated the byte parity.
 
 The write stage is the tightest path in the block. Each bank therefore compares
 the sequence numbers of both store ports against its entries in parallel, and
-the route only selects among finished results. The clock-gate enable of each
+the route only selects among finished results. Each store port keeps one copy
+of the tag, mask and sequence number per bank, loaded only by a store to that
+bank, so that no register drives the comparators and entries of more than one
+bank. A single register did before, through a chain of seven buffers across
+the four bank stripes, and that chain was the worst path of the first
+sign-off. The clock-gate enable of each
 entry comes out of the same free-entry pick, so it is timed like any other data.
 If placed timing still misses, a bank write register next to each bank adds one
 write cycle. The visibility rule of the interface then moves by one cycle with
@@ -363,8 +369,10 @@ into both domains, so there are four reset synchronizers, each of two
 flip-flops with an asynchronous reset. ``scan_mode`` bypasses them. Every
 port's ready is low while the logic behind it is in reset.
 
-Clock gates sit per entry (allocation), per pipeline stage and per counter
-group. Each is a ``stq_clock_gate`` whose test enable is ``scan_en``.
+Clock gates sit per entry (allocation), per pipeline stage, per counter
+group, per bank copy of each store register and on both clocks of every
+macro. Each is a ``stq_clock_gate`` whose test enable is ``scan_en``, so every
+gate is open in ``shift``.
 
 Full scan has 16 chains. Chains 0 to 14 run from ``scan_in[14:0]`` to
 ``scan_out[14:0]`` on ``clk``, and chain 15 runs on ``aclk``. The flow swaps
@@ -582,8 +590,22 @@ offers about 250 tracks on M5 and 187 on M7, and M3 takes the rest. At a
 21.6 um pitch no more than one M7 pair, about 20 tracks, falls over the band.
 
 The limit for static IR drop is 3% per rail, counting 1.2 mW for each macro
-(19.2 mW for the 16). The grid above is our starting point, and the drop
-analysis on the first routed design sets the final pitches.
+(19.2 mW for the 16). In a hierarchy the drops of the levels add, so the limit
+is shared out between them, and the block's 3% is its own share: the drop from
+its supply pins, the M9 straps, to its cells. Sign-off therefore feeds each
+net over all of its M9 straps, and the chip must deliver the supply at every
+strap within its own share (see the integration notes). A feed from a few
+assumed bumps would put the chip's spreading inside the block's share, so that
+figure is kept in the run record for comparison only. The grid above is our
+starting point, and the drop analysis on the routed design sets the final
+pitches.
+
+The macro's Liberty view charges 1.345 pJ on every edge of either clock pin,
+whatever ``ren_in`` and ``wen_in`` say, so an ungated macro draws about 4.6 mW
+at 850 MHz *(estimate)*. Each macro clock therefore has its own clock gate. The
+read gate opens with the read enable. The write gate opens for any store in
+its write stage to the bank, which the port registers give early in the cycle,
+and ``wen_in`` still carries the route's decision.
 
 
 Clocking
@@ -591,20 +613,21 @@ Clocking
 
 ``clk`` enters on the north edge west of the notch. The tree builder drives
 four bank subtrees and the two bands from one root near the pin, with its wire
-estimate set for M5. It builds a tree below each of the 123 clock gates first
+estimate set for M5. It builds a tree below each of the clock gates first
 and then balances the gates against the free flip-flops, so a flop behind a
 gate sees about a dozen buffers between the pin and its clock pin. The tree
 therefore uses SLVT buffers (``BUFx12``, ``BUFx8`` and ``BUFx4``). Under 5%
 OCV on both edges, every picosecond of insertion that two registers do not
 share costs a tenth of a picosecond of setup and of hold.
 
-The macros' clock pins are taken off the net before the tree is built and hung
-on the register tree afterwards, so that the tree builder does not balance the
-macros apart from the flip-flops. A macro clock pin loads 25 fF, as much as
-some fifty flop clock pins, so each of the 32 gets a ``BUFx8`` of its own next
-to the macro. Each buffer is fed from the tap of the free tree that arrives one
-buffer delay ahead of the time wanted, and is moved once to make up the error
-measured on the first choice. Each macro has separate read and write clocks,
+The macros' clock gates are taken off the net before the tree is built and
+hung on the register tree afterwards, so that the tree builder does not
+balance the macros apart from the flip-flops. A macro clock pin loads 25 fF, as
+much as some fifty flop clock pins, which an ``ICGx1`` would drive with a slew
+of over 200 ps. So each of the 32 pins gets a ``BUFx8`` of its own next to the
+macro, behind its gate. The gate is fed from the tap of the free tree that
+arrives one gate and one buffer delay (about 65 ps at SS) ahead of the time
+wanted, and is moved once to make up the error measured on the first choice. Each macro has separate read and write clocks,
 and they are treated differently:
 
 * ``wclk`` stays balanced with the flip-flops, because the write inputs come
@@ -620,7 +643,8 @@ around it. After the tree, a port register more than 20 ps from the mean is
 moved to a leaf of its own branch within 40 um that arrives nearer to it, at
 most four to a leaf.
 
-The tree targets at SS, without OCV, are these:
+The tree targets at SS, with the late derate of the constraints as sign-off
+applies it, are these:
 
 .. list-table::
    :header-rows: 1
@@ -708,6 +732,205 @@ With every flip-flop counted at the size of its scan twin the cells take
 of the L from these figures: 138.7 by 172.8 um (1.246 times as tall as wide),
 with a notch of 46.2 by 69.1 um and an L of 20,099 um² of rows, which starts
 at 50.3%.
+
+This box was fixed at RTL freeze as the block's outline, 23,963 um² at most.
+The floorplan stage now takes it as given, so a later netlist moves the
+utilization and not the outline that the chip plans around.
+
+Cells by unit
+~~~~~~~~~~~~~
+
+To see where the cells go, we synthesize the RTL at 16 entries a second time
+with every module kept (``SYNTH_HIERARCHICAL=1`` and
+``SYNTH_MINIMUM_KEEP_SIZE=0``) and count the cells of each module.
+``scripts/unit_cells.sh`` runs this and the flat synthesis side by side and
+prints the table. The figures below are from its run ``unit-cells`` on the RTL
+of commit ``8c0369a``. A bank is one module, so its logic is split by fanout. A gate
+counts for the part whose registers, outputs or macro pins it drives, and a
+gate that drives several parts (mostly a buffer on an entry field) is counted
+in a row of its own. The row of the age matrices therefore includes the
+comparison of both store ports' sequence numbers with every entry, because that
+comparison only sets age bits. Other cells are all cells that are neither
+flip-flops nor clock gates, buffers and inverters included.
+
+Kept modules cannot share or remove logic across their ports, so the
+hierarchical total is 4,122 cells (7.1%) above the flat synthesis of the same
+RTL, which has 58,415. Of the difference, 2,199 cells are buffers and
+inverters. Another 64 are flip-flops that hold the fifth index bit in the
+drain-order queue. That bit is constant at 16 entries, and only the flat
+synthesis sees this and removes them.
+
+The plan column is the first estimate's flip-flop arithmetic (see `Area and
+outline`_) at 16 entries. Its 3,200 or so flip-flops for the remaining units
+appear only in the total, and the first estimate gave no gate count by unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Unit
+     - Flip-flops
+     - Clock gates
+     - Other
+     - Total
+     - Plan (flip-flops)
+   * - load ports (3)
+     - 387
+     - 15
+     - 2,505
+     - 2,907
+     -
+   * - load result queues (3)
+     - 1,881
+     - 6
+     - 7,320
+     - 9,207
+     - 1,848
+   * - load arbiter
+     - 0
+     - 0
+     - 1,016
+     - 1,016
+     -
+   * - store ports (2)
+     - 672
+     - 10
+     - 858
+     - 1,540
+     -
+   * - store response queues (2)
+     - 112
+     - 4
+     - 472
+     - 588
+     -
+   * - store route
+     - 0
+     - 0
+     - 202
+     - 202
+     -
+   * - bank entries and allocation
+     - 4,160
+     - 64
+     - 2,074
+     - 6,298
+     - 4,096
+   * - bank age matrices
+     - 480
+     - 4
+     - 7,387
+     - 7,871
+     - 480
+   * - bank commit match and flush
+     - 232
+     - 0
+     - 3,172
+     - 3,404
+     -
+   * - bank search registers and compare
+     - 624
+     - 12
+     - 7,697
+     - 8,333
+     -
+   * - bank select and forwarding read
+     - 76
+     - 4
+     - 1,042
+     - 1,122
+     -
+   * - bank drain read multiplexers
+     - 0
+     - 0
+     - 6,788
+     - 6,788
+     -
+   * - bank macro wrappers
+     - 0
+     - 32
+     - 16
+     - 48
+     -
+   * - bank gates shared by several parts
+     - 0
+     - 0
+     - 2,031
+     - 2,031
+     -
+   * - banks (4), the eight rows above
+     - 5,572
+     - 116
+     - 30,207
+     - 35,895
+     -
+   * - commit registers and drain-order queue
+     - 620
+     - 1
+     - 4,731
+     - 5,352
+     - 448 (queue only)
+   * - drain
+     - 92
+     - 1
+     - 1,118
+     - 1,211
+     -
+   * - drain output buffer
+     - 374
+     - 2
+     - 1,247
+     - 1,623
+     -
+   * - credits
+     - 47
+     - 0
+     - 597
+     - 644
+     -
+   * - register slice
+     - 383
+     - 8
+     - 1,912
+     - 2,303
+     -
+   * - reset synchronizers (4)
+     - 8
+     - 0
+     - 16
+     - 24
+     -
+   * - top level
+     - 0
+     - 0
+     - 25
+     - 25
+     -
+   * - total, hierarchical
+     - 10,148
+     - 163
+     - 52,226
+     - 62,537
+     -
+   * - total, flat
+     - 10,075
+     - 163
+     - 48,177
+     - 58,415
+     - 10,072
+
+The flip-flops come out as estimated, but the first estimate allowed about
+three gates for each of them (38,000 for 13,000), while synthesis maps nearly
+five (48,177 for 10,075 in the flat netlist). Most of the gates sit where the
+entries are compared and read rather than where they are stored: every entry
+has a 43-bit tag comparator and six 10-bit sequence comparisons (search, two
+store ports, two commit slots and flush), every bank reads tag and mask for the
+drain through a 16-to-1 multiplexer of 51 bits, and each load result queue
+clocks its ring through one gate, so every ring flip-flop needs a hold
+multiplexer. These rows hold about 32,000 of the 52,000 other cells. The
+estimate also had no allowance for the 4,986 buffers and 4,642 inverters of the
+flat netlist, and 2,833 of these inverters sit right behind flip-flops, because
+the ASAP7 flip-flops have only an inverted output.
 
 Stripe heights
 ~~~~~~~~~~~~~~
@@ -816,6 +1039,11 @@ the two store ports in series ahead of the age comparisons, the stage summed to
 the chain, and placed timing at the slow corner decides whether the bank write
 register is needed. The goal at stock sign-off is a setup slack of about 5% of
 the period (59 ps), which is also the room that the late kit update needs.
+
+A clock gate needs its enable about 40 ps earlier than a flip-flop needs its
+data. The macros' write gates therefore open for any store in its write stage
+to the bank, which two port registers and a compare give early, and leave the
+allocation stage's cone.
 
 Hold at the macro inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1013,4 +1241,14 @@ of branches. In the first whole sign-off run (``signoff-1``) the routed
 netlist was proved equal to this RTL, with ``scan_en`` at 0, and the bench
 passed on it. From here on a change to ``rtl/`` needs a reason from a report,
 a review or a failing test, and its commit message gives that reason.
+
+Two such changes followed the first sign-off, in commit ``8c0369a``. The
+power report of ``signoff-1`` put 94.8 of 117 mW in the register files, whose
+model charges every clock edge, so each macro clock got a clock gate. The
+worst setup path of ``signoff-2`` ran from one store port's sequence register
+through a chain of seven buffers into the age matrices of all four banks, so
+each store port got one copy of tag, mask and sequence number per bank. Both
+are in the section Store write and the design review. The bench and coverage
+pass on the new RTL, and synthesis gives 58,415 standard cells with 10,075
+flip-flops and 163 clock gates.
 

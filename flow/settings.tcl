@@ -1,8 +1,10 @@
 # stq physical flow settings, by stage (lengths in um)
 
 # Floorplan
-set utilization 0.50
-set aspect_ratio 1.25
+# The outline was fixed at RTL freeze as the box that the frozen netlist filled to 50%, with the box 1.25 times
+# as tall as wide. A later netlist moves the utilization, not the outline.
+set die_width 138.672
+set die_height 172.800
 set notch_width_fraction [expr {1.0 / 3}]
 set notch_height_fraction 0.4
 set core_margin 1.08

@@ -128,7 +128,7 @@ $(CLOCK_DIR)/clock.sha256: $(CLOCK_DB) $(CLOCK_INPUTS) check-tools FORCE
 	$(call check_stamp,skew $(SKEW_LIMIT_PS) insertion $(INSERTION_LIMIT_PS))
 
 $(CLOCK_DIR)/clock_%.log: $(CLOCK_DIR)/clock.sha256
-	$(call run_check,CLOCK,CHECK_DB=$(CLOCK_DB) CHECK_CORNER=$* SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) \
+	$(call run_check,CLOCK,CHECK_DB=$(CLOCK_DB) CHECK_CORNER=$* CHECK_SPEF=$(CLOCK_DIR)/clock_$*.spef SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) \
 		INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) $(CHECK_OPENROAD) scripts/clock_skew.tcl)
 
 check-clock: $(CLOCK_DIR)/clock_SS.log $(CLOCK_DIR)/clock_FF.log
@@ -164,5 +164,5 @@ case-slvt-everywhere: check-tools
 
 case-clock-late-branch: check-tools
 	$(call expect_failure,clock_late_branch,^CLOCK FAIL,CHECK_DB=$(CLOCK_DB) CHECK_CASE=tests/cases/clock_late_branch.tcl \
-		CHECK_CORNER=SS SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) \
+		CHECK_CORNER=SS CHECK_SPEF=$(CASES_BUILD)/clock_late_branch.spef SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) \
 		$(CHECK_OPENROAD) scripts/clock_skew.tcl)

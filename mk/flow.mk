@@ -80,14 +80,23 @@ pdn: $(FLOW_BUILD)/3_pdn.odb
 scan: $(FLOW_BUILD)/4_scan.odb
 
 # Placement
-PLACE_INPUTS := $(FLOW_BUILD)/4_scan.odb flow/scripts/place.tcl flow/scripts/stitch.tcl flow/scripts/scan_enable.tcl \
-	flow/settings.tcl flow/sdc/stq_func.sdc flow/sdc/stq_scan.sdc
+PLACE_INPUTS := $(FLOW_BUILD)/4_scan.odb flow/scripts/place.tcl flow/settings.tcl flow/sdc/stq_func.sdc \
+	flow/sdc/stq_scan.sdc
 
-$(FLOW_BUILD)/5_place.sha256: $(PLACE_INPUTS) FORCE
+$(FLOW_BUILD)/5_1_global.sha256: $(PLACE_INPUTS) FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/5_1_global.odb: $(FLOW_BUILD)/5_1_global.sha256
+	$(call run_stage,5_1_global,$(OPENROAD_STAGE) flow/scripts/place.tcl)
+
+PLACE_FINISH_INPUTS := $(FLOW_BUILD)/5_1_global.odb flow/scripts/place_finish.tcl flow/scripts/stitch.tcl \
+	flow/scripts/scan_enable.tcl flow/settings.tcl flow/sdc/stq_func.sdc flow/sdc/stq_scan.sdc
+
+$(FLOW_BUILD)/5_place.sha256: $(PLACE_FINISH_INPUTS) FORCE
 	$(stamp)
 
 $(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/5_place.sha256
-	$(call run_stage,5_place,$(OPENROAD_STAGE) flow/scripts/place.tcl)
+	$(call run_stage,5_place,$(OPENROAD_STAGE) flow/scripts/place_finish.tcl)
 	@cat $(FLOW_REPORTS)/place_timing.txt
 
 place: $(FLOW_BUILD)/5_place.odb

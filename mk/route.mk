@@ -1,9 +1,9 @@
 # Clock tree, routing, fill and GDS, after placement. None of these targets is part of ci or ci-flow.
 
-.PHONY: cts groute route final gds views
+.PHONY: cts groute route eco final gds views
 
 # Clock tree and post-tree repair
-CTS_INPUTS := $(FLOW_BUILD)/5_place.odb flow/scripts/cts.tcl flow/settings.tcl flow/sdc/stq_func.sdc flow/sdc/stq_scan.sdc
+CTS_INPUTS := $(FLOW_BUILD)/5_place.odb flow/scripts/cts.tcl flow/scripts/split_leaves.tcl flow/scripts/restitch.tcl flow/settings.tcl flow/sdc/stq_func.sdc flow/sdc/stq_scan.sdc
 
 $(FLOW_BUILD)/6_3_setup.sha256: $(CTS_INPUTS) FORCE
 	$(stamp)
@@ -41,8 +41,19 @@ $(FLOW_BUILD)/8_route.odb: $(FLOW_BUILD)/8_route.sha256
 
 route: $(FLOW_BUILD)/8_route.odb
 
+# Closure ECO on the extracted routed design
+$(FLOW_BUILD)/8_eco.sha256: $(FLOW_BUILD)/8_route.odb flow/scripts/eco.tcl flow/settings.tcl \
+	flow/sdc/stq_func.sdc flow/sdc/stq_scan.sdc FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/8_eco.sha256
+	$(call run_stage,8_eco,$(OPENROAD_STAGE) flow/scripts/eco.tcl)
+	@cat $(FLOW_REPORTS)/eco_timing.txt
+
+eco: $(FLOW_BUILD)/8_eco.odb
+
 # Hand-off netlist, DEF and SDC
-$(FLOW_BUILD)/9_final.sha256: $(FLOW_BUILD)/8_route.odb flow/scripts/final.tcl flow/settings.tcl FORCE
+$(FLOW_BUILD)/9_final.sha256: $(FLOW_BUILD)/8_eco.odb flow/scripts/final.tcl flow/settings.tcl FORCE
 	$(stamp)
 
 $(FLOW_BUILD)/9_final.odb: $(FLOW_BUILD)/9_final.sha256

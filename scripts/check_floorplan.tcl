@@ -79,8 +79,8 @@ result [expr {$west_pin_layer eq "M4"}] "setting west_pin_layer" $west_pin_layer
 result [expr {$edge_pin_layer eq "M5"}] "setting edge_pin_layer" $edge_pin_layer
 result [expr {$supply_pin_layer eq "M9" && "M8" in $supply_layers && "M9" in $supply_layers}] "setting supply layers" \
     "$supply_layers, pins on $supply_pin_layer"
-result [expr {$utilization == 0.5 && $aspect_ratio == 1.25}] "setting outline" \
-    "utilization $utilization, aspect ratio $aspect_ratio"
+result [expr {$die_width * $die_height <= 23963 && abs($die_height / $die_width - 1.25) < 0.03}] "setting outline" \
+    [format "%.3f x %.3f um, %.1f um2 (at most 23,963)" $die_width $die_height [expr {$die_width * $die_height}]]
 result [expr {abs($notch_width_fraction - 1.0 / 3) < 1e-6 && $notch_height_fraction == 0.4}] "setting notch" \
     "[format %.4f $notch_width_fraction] of the width, $notch_height_fraction of the height"
 
@@ -89,8 +89,9 @@ set die [corners [$block getDieArea]]
 lassign $die die_x0 die_y0 die_x1 die_y1
 set width [um $die_x1]
 set height [um $die_y1]
-result [expr {$die_x0 == 0 && $die_y0 == 0 && abs($height / $width - 1.25) < 0.03}] "outline" \
-    [format "die %.3f x %.3f um, aspect %.3f" $width $height [expr {$height / $width}]]
+result [expr {$die_x0 == 0 && $die_y0 == 0 && abs($width - $die_width) < 1e-6 && abs($height - $die_height) < 1e-6}] \
+    "outline" [format "die %.3f x %.3f um, aspect %.3f, fixed at %.3f x %.3f" $width $height \
+    [expr {$height / $width}] $die_width $die_height]
 
 set notch {}
 foreach blockage [$block getBlockages] {

@@ -29,12 +29,11 @@ if {[info exists ::env(CHECK_CASE)]} {
 }
 
 # Clocks
-# The functional constraints give the clocks and case analysis. Their OCV derates are taken off again, so that
-# arrivals are nominal and the early and late figures agree.
+# The functional constraints give the clocks, the clock ports' drivers, the derates and case analysis, as at
+# sign-off, and arrivals are the late ones that sign-off averages.
 foreach sdc $flow_sdc_files {
     read_sdc $sdc
 }
-unset_timing_derate
 set_propagated_clock [all_clocks]
 
 # Parasitics
@@ -47,9 +46,15 @@ foreach net [[ord::get_db_block] getNets] {
         break
     }
 }
+# The extraction reaches the timer only through a SPEF read back.
 if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    if {![info exists ::env(CHECK_SPEF)]} {
+        error "CHECK_SPEF is not set"
+    }
+    write_spef $::env(CHECK_SPEF)
+    read_spef $::env(CHECK_SPEF)
 } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_wire_rc -clock -layer M5

@@ -22,12 +22,10 @@ name = "fakeregfile_32x46"
 model = ["model/fakeregfile_32x46.sv"]
 
 # Power from the sustained workload
-# Feed points printed by scripts/feed_points.tcl: a bump every 50 um on each rail, each on the nearest M9 strap of
-# its net. The chip's bump map is not known to the block, so this grid is an assumption.
+# Each net is fed over all of its M9 straps, the block's supply pins: the block's 3% is its own share of the chip's
+# drop, from those pins to its cells. The chip must deliver the supply at every strap.
 [power]
 workload = "test=workload"
-sources.VDD = [["M9", 31.280, 25.000], ["M9", 74.480, 25.000], ["M9", 117.680, 25.000], ["M9", 31.280, 75.000], ["M9", 74.480, 75.000], ["M9", 117.680, 75.000], ["M9", 31.280, 125.000], ["M9", 74.480, 125.000]]
-sources.VSS = [["M9", 49.680, 50.000], ["M9", 92.880, 50.000], ["M9", 49.680, 100.000], ["M9", 92.880, 100.000], ["M9", 49.680, 150.000]]
 
 # Scan that the flow stitches
 [[inserted]]

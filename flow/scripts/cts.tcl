@@ -25,9 +25,10 @@ proc count_instances {} {
     return [llength [[ord::get_db_block] getInsts]]
 }
 
-# Register file clock pins
-# The tree builder would put the 32 macro clock pins on a macro tree of their own, clocked well ahead of the
-# flops. They are taken off their nets here and hung on taps of the free tree afterwards.
+# Register file clock gates
+# Each macro clock pin has a clock gate of its own. The tree builder would put those 32 gates on a tree of their
+# own, clocked well ahead of the flops, so they are taken off the clock here and hung on taps of the free tree
+# afterwards.
 set block [ord::get_db_block]
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
@@ -36,15 +37,16 @@ foreach inst [$block getInsts] {
     }
     foreach pin {rclk wclk} {
         set iterm [$inst findITerm $pin]
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            continue
+        set gate [[[$iterm getNet] getFirstOutput] getInst]
+        if {![string match ICG* [[$gate getMaster] getName]]} {
+            error "[$inst getName]/$pin is not driven by a clock gate"
         }
-        lappend macro_clock_pins [list $iterm [$net getName]]
-        $iterm disconnect
+        set clock_input [$gate findITerm CLK]
+        lappend macro_clock_pins [list $iterm $clock_input]
+        $clock_input disconnect
     }
 }
-puts "macro clock pins taken off the tree: [llength $macro_clock_pins]"
+puts "register file clock gates taken off the tree: [llength $macro_clock_pins]"
 
 # Tree
 # The platform's clock wire estimate is 51 ohm/um. The tree is routed from M4 up and mostly on M5 (19 ohm/um),
@@ -55,6 +57,7 @@ estimate_parasitics -placement
 set cells_before_tree [count_instances]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} \
     -sink_clustering_enable -apply_ndr none
+source flow/scripts/split_leaves.tcl
 set tree_buffers [expr {[count_instances] - $cells_before_tree}]
 
 write_db $build/6_1_tree.odb
@@ -158,45 +161,53 @@ proc best_tap {group pin_x pin_y wanted tolerance reach leaf_only limit} {
 }
 
 # Register file clocks
-# Each macro clock pin loads 25 fF, some fifty flop clock pins' worth, so each gets a buffer of its own beside
-# the macro, fed from a tap that arrives one buffer delay ahead of the time wanted. Write clocks take the mean
-# arrival, since the write data leave the allocation stage with little setup to spare. Read clocks run early so
-# that the read address, which has setup to spare, needs no hold buffers for the macro's 50 ps hold, and the read
-# data leave earlier.
+# Each macro clock pin loads 25 fF, some fifty flop clock pins' worth, which the clock gate cannot drive with a
+# fair slew. So each pin gets a buffer of its own beside the macro, behind its gate, and the gate is fed from a
+# tap that arrives one gate and one buffer delay ahead of the time wanted. Write clocks take the mean arrival,
+# since the write data leave the allocation stage with little setup to spare. Read clocks run early so that the
+# read address, which has setup to spare, needs no hold buffers for the macro's 50 ps hold, and the read data
+# leave earlier. The gate's clock input loads only 2 fF, so its tap may lie further away than a buffer's would.
 set read_clock_advance 60
-set macro_buffer_delay 25
-set macro_reach 60
+set macro_gate_delay 65
+set macro_reach 120
 set macro_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
-set macro_buffers {}
+set macro_gates {}
 set index 0
 foreach entry $macro_clock_pins {
-    lassign $entry iterm net_name
+    lassign $entry iterm clock_input
     lassign [$iterm getAvgXY] found pin_x pin_y
-    set target $mean_arrival
-    if {[[$iterm getMTerm] getName] eq "rclk"} {
-        set target [expr {$mean_arrival - $read_clock_advance}]
-    }
-    set tap [best_tap clk $pin_x $pin_y [expr {$target - $macro_buffer_delay}] 10 $macro_reach 0 2]
-    if {$tap eq ""} {
-        error "no clock tap within $macro_reach um of [[$iterm getInst] getName]"
-    }
+    set gate [$clock_input getInst]
+    set gated_net [[$gate findITerm GCLK] getNet]
     set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_macro_$index]
     $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block clknet_macro_$index]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [lindex $tap 0]
+    $iterm disconnect
+    [$buffer findITerm A] connect $gated_net
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    lappend macro_buffers [list $buffer $iterm $target $tap]
+    $gate setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $gate setPlacementStatus PLACED
+
+    set target $mean_arrival
+    if {[[$iterm getMTerm] getName] eq "rclk"} {
+        set target [expr {$mean_arrival - $read_clock_advance}]
+    }
+    set tap [best_tap clk $pin_x $pin_y [expr {$target - $macro_gate_delay}] 10 $macro_reach 0 2]
+    if {$tap eq ""} {
+        error "no clock tap within $macro_reach um of [[$iterm getInst] getName]"
+    }
+    $clock_input connect [lindex $tap 0]
+    lappend macro_gates [list $clock_input $iterm $target $tap]
     incr index
 }
 
-# The buffer's delay depends on its wire to the macro, so each buffer is moved once to a tap that makes up the
+# The gate's and buffer's delays depend on their wires, so each gate is moved once to a tap that makes up the
 # error measured on the first choice.
 estimate_parasitics -placement
-foreach entry $macro_buffers {
-    lassign $entry buffer iterm target tap
+foreach entry $macro_gates {
+    lassign $entry clock_input iterm target tap
     lassign [$iterm getAvgXY] found pin_x pin_y
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     set error [expr {[get_property $pin arrival_max_rise] - $target}]
@@ -205,8 +216,8 @@ foreach entry $macro_buffers {
     }
     dict incr tap_use [lindex $tap 0] -1
     set better [best_tap clk $pin_x $pin_y [expr {[lindex $tap 3] - $error}] 10 $macro_reach 0 2]
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [lindex $better 0]
+    $clock_input disconnect
+    $clock_input connect [lindex $better 0]
 }
 global_connect
 
@@ -234,7 +245,7 @@ proc report_arrivals {title} {
             [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
     }
 }
-report_arrivals "register file clocks buffered"
+report_arrivals "register file clocks placed"
 
 # Port registers
 # Port budgets count from the mean arrival, so a register on a port path that the tree put far from the mean is
@@ -312,6 +323,9 @@ dict for {name inst} $port_registers {
 puts "port registers: [dict size $port_registers], off the mean by more than $port_tolerance ps: $far_registers, moved: $moved_registers"
 report_arrivals "port registers moved"
 write_db $build/6_2_taps.odb
+
+source flow/scripts/restitch.tcl
+write_db $build/6_2_restitched.odb
 
 # Constraints after the tree
 # The port budgets count from the mean clock arrival at the registers once ::clock_tree_built is set, so the

@@ -12,7 +12,7 @@ foreach lib [corner_libraries SS] {
 foreach lib [corner_libraries FF] {
     read_liberty -corner fast $lib
 }
-read_db $build/8_route.odb
+read_db $build/8_eco.odb
 
 # Database and DEF
 global_connect

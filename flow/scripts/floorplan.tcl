@@ -29,18 +29,15 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The L is the bounding box less its northeast corner, so its area is (1 - 2/15) of the box.
-set l_fraction [expr {1.0 - $notch_width_fraction * $notch_height_fraction}]
-set l_area [expr {($cell_area + $macro_area) / $utilization}]
-set width [expr {sqrt($l_area / ($l_fraction * $aspect_ratio)) + 2 * $core_margin}]
-set height [expr {$width * $aspect_ratio}]
-
-# Snap the box to 0.432 um in x (sites and M5 tracks) and 2.16 um in y (rows and M4 tracks).
+# The box is a multiple of 0.432 um in x (sites and M5 tracks) and 2.16 um in y (rows and M4 tracks).
 proc snap {value step} {
     return [expr {round($value / $step) * $step}]
 }
-set width [snap $width 0.432]
-set height [snap $height 2.16]
+set width $die_width
+set height $die_height
+if {[snap $width 0.432] != $width || [snap $height 2.16] != $height} {
+    error "outline $width x $height is off the site and row grid"
+}
 set notch_x [snap [expr {$width * (1.0 - $notch_width_fraction)}] 0.432]
 set notch_y [snap [expr {$height * (1.0 - $notch_height_fraction)}] 2.16]
 

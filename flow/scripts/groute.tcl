@@ -118,8 +118,8 @@ global_route -end_incremental -congestion_report_file $reports/groute_congestion
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 20
-# Hold repair stalls on the misses that it cannot mend and keeps adding buffers, so it is capped as after the tree.
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose} message]} {
+# Hold keeps 10 ps for the difference between these estimates and extraction at the fast corner.
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 3 -verbose} message]} {
     if {![string match "*RSZ-0060*" $message]} {
         error $message
     }

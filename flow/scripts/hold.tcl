@@ -75,13 +75,12 @@ write_timing $report "before hold repair"
 
 # Hold repair
 # Most misses are input ports, whose minimum input delay of 0 counts from the mean clock arrival while OCV makes
-# the capturing clock late, and scan shift paths between branches. On the first tree the repair took the total
-# from -20.8 to -3.6 ns in 1,500 iterations (2,000 buffers) and then stalled, adding buffers that changed nothing,
-# so it is cut off by its buffer count (3% of the instances, about 2,000). The iteration limit does not bind hold
-# repair. Global route repairs the rest on routed parasitics.
+# the capturing clock late. Shift paths between branches were the rest until the chains were stitched along the
+# tree's leaves. The repair is capped at 8% of the instances as a guard only: on the first tree, before the scan
+# ports had buffers, it kept adding buffers that changed nothing, and its iteration limit does not bind.
 set cells_before [llength [[ord::get_db_block] getInsts]]
-# Reaching the cap is reported as an error (RSZ-0060), which is expected here and not a failure of the stage.
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 3 -verbose} message]} {
+# Reaching the cap is reported as an error (RSZ-0060), which is recorded and left to global route.
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 8 -verbose} message]} {
     if {![string match "*RSZ-0060*" $message]} {
         error $message
     }

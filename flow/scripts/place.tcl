@@ -25,41 +25,24 @@ if {[regexp {\[WARNING STA-\d+\][^\n]*(not found|no valid objects)[^\n]*} $messa
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use_cells
 
+# Tie cells
+# Synthesis leaves one tie cell for every constant of its kind, which drove 196 inputs across the die. Each load
+# gets a tie cell of its own, which the placer puts beside it.
+set tie_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master] && $master ni $tie_masters} {
+        lappend tie_masters $master
+    }
+}
+foreach master $tie_masters {
+    set port [expr {[string match TIEHI* $master] ? "H" : "L"}]
+    repair_tie_fanout -separation 0 $master/$port
+}
+
 # Global placement
-# The placer runs for wire length alone. Its timing-driven mode gained about 100 ps here but took 11 minutes
-# more, and the setup repair below closes the difference.
+# Timing-driven placement gained about 40 ps of setup slack and 18% of wire length over placement for wire length
+# alone.
 buffer_ports -inputs -outputs
-global_placement -density $place_density
+global_placement -density $place_density -timing_driven
 write_db $build/5_1_global.odb
-
-# Scan chains and the scan enable tree
-source flow/scripts/stitch.tcl
-source flow/scripts/scan_enable.tcl
-write_db $build/5_2_stitched.odb
-
-# Design rules and setup
-# Setup is repaired to 60 ps of slack, about 5% of the period, kept for the clock tree and the late kit's ECO.
-estimate_parasitics -placement
-repair_design
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 60
-global_connect
-write_db $build/5_3_repaired.odb
-
-# Detailed placement
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-write_db $build/5_place.odb
-
-# Timing at the slow corner
-estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end \
-    > $reports/place_endpoints.txt
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout input_pins} -digits 1 \
-    > $reports/place_paths.txt
-set report [open $reports/place_timing.txt w]
-puts $report "worst setup slack [format %.1f [sta::worst_slack -max]] ps"
-puts $report "total negative setup slack [format %.1f [sta::total_negative_slack -max]] ps"
-puts $report "setup violations [sta::endpoint_violation_count max]"
-close $report
