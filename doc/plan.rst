@@ -473,20 +473,23 @@ not fit a stripe.
      - Orientation
      - Place
    * - forwarding copy, low and high
-     - R0 (pins west)
-     - west end of the bank. The low macro's pins face 5 um of rows next to the
-       load band, and the high macro's pins face the channel between the two.
-   * - drain copy, low and high
      - MY (pins east)
-     - east end of the bank. The low macro's pins face the channel between the
-       two, and the high macro's pins face 5 um of rows next to the
-       drain-order queue, or next to the notch in bank 3.
+     - west end of the bank, pins toward the bank logic. The low macro's pins
+       face the channel between the two, and the high macro's pins face the
+       bank's rows.
+   * - drain copy, low and high
+     - R0 (pins west)
+     - east end of the bank, pins toward the bank logic. The high macro's pins
+       face the channel between the two, and the low macro's pins face the
+       bank's rows. In bank 3 the drain copy ends at the notch, one halo short
+       of it.
 
 All macros are centred in the height of their stripe and placed on the
 manufacturing grid. At the first estimate the places in bank 0, with the halo
-left out, are as below. The other banks repeat them at their own
-height, and in bank 3 the drain copy moves west to end 5 um short of the notch,
-at 89.7 um.
+left out, were as below, with the forwarding copy then planned in R0 and the
+drain copy in MY. The floorplan stage (run ``place-e16``) mirrors both, so
+that every pin edge faces the bank logic, and places them from the core's
+edges. The other banks repeat them at their own height.
 
 .. list-table::
    :header-rows: 1

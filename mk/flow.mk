@@ -14,9 +14,11 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/
 	OPENROAD_EXE=$(shell command -v openroad) YOSYS_EXE=$(shell command -v yosys) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
+# A stage gets three hours. Detailed routing alone took 47 minutes on an idle machine and passed an hour on a
+# busy one.
 OPENROAD_STAGE := FLOW_BUILD=$(FLOW_BUILD) FLOW_REPORTS=$(FLOW_REPORTS) FLOW_THREADS=$(FLOW_THREADS) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	timeout 3600 openroad -no_init -threads $(FLOW_THREADS) -exit
+	timeout 10800 openroad -no_init -threads $(FLOW_THREADS) -exit
 
 # Run a stage with its log, and note how long it took
 define run_stage

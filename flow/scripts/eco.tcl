@@ -41,8 +41,9 @@ proc write_timing {report title} {
         puts $report "  $corner: worst setup [format %.1f $setup] ps, total negative setup [format %.1f $total] ps,\
             worst hold [format %.1f $hold] ps, total negative hold [format %.1f $hold_total] ps"
     }
+    # The fanout count crashes the timer here (no fanout limit is set), so only slew and capacitance are counted.
     puts $report "  slew misses [sta::max_slew_violation_count], capacitance misses\
-        [sta::max_capacitance_violation_count], fanout misses [sta::max_fanout_violation_count]"
+        [sta::max_capacitance_violation_count]"
     flush $report
 }
 set report [open $reports/eco_timing.txt w]
