@@ -135,16 +135,20 @@ dict for {name state} $before {
     }
 }
 set changed_nets [lsort -unique $changed_nets]
-foreach name $changed_nets {
-    set net [$block findNet $name]
+puts $report "cells: $counts; nets whose pins changed or moved: [llength $changed_nets]"
+
+# The router does not keep the wires of unchanged nets: with only the changed nets' wires removed it routed every
+# net again over the old wires and stood at 2.7 million violations after its first pass. So every signal wire goes,
+# the global route's guides stay, and the whole design is routed again.
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts $report "cells: $counts; nets to route again: [llength $changed_nets]"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 estimate_parasitics -global_routing
-write_timing $report "after repair, changed nets on global route estimates"
+write_timing $report "after repair, on global route estimates"
 
 # Route, fill and extract again
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1

@@ -15,7 +15,16 @@ foreach lib [corner_libraries FF] {
 read_db $build/8_eco.odb
 
 # Database and DEF
+# An inner net that carries a port's name would share it with the port in the netlist, so it is renamed.
 global_connect
+set block [ord::get_db_block]
+foreach term [$block getBTerms] {
+    set net [$block findNet [$term getName]]
+    if {$net ne "NULL" && $net ne [$term getNet]} {
+        $net rename "[$term getName]_inner"
+        puts "renamed the inner net [$term getName]"
+    }
+}
 check_placement -verbose
 write_db $build/9_final.odb
 write_def $build/9_final.def

@@ -144,8 +144,13 @@ for {set chain 0} {$chain < 16} {incr chain} {
         set previous [[lindex $members end] findITerm QN]
         set previous [$previous getNet]
     }
+    # A net left behind with the port's name, such as one that repair buffered, would share its name with the
+    # port in a netlist, so it is renamed.
     $out_term disconnect
     $out_term connect $previous
+    if {$out_net ne $previous && [$out_net getName] eq [$out_term getName]} {
+        $out_net rename "scan_chain_${chain}_old_tail"
+    }
 
     # Buffers that served only the old order are removed.
     foreach inst [lsort -unique $passed_cells] {
