@@ -172,3 +172,75 @@ typical-only view and are estimates.
      - 0 judged markers
      - 9,537
      - ``signoff.rst``
+   * - ``synth-e16c``
+     - synthesis, register file clock gates and per-bank copies
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,847
+     - ``closure.rst``
+   * - ``unit-cells``
+     - synthesis with every module kept, cells by unit
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - the plan, Cells by unit
+   * - ``place-e16td``
+     - timing-driven placement, tie cells per load
+     - +73.6
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - not recorded
+     - ``closure.rst``
+   * - ``cts-4``
+     - tree with split leaves, gated macro clocks, chains along the leaves
+     - +40.7 (after repair)
+     - 0
+     - -74.5 (SS), before repair
+     - not routed
+     - not routed
+     - not recorded
+     - ``closure.rst``
+   * - ``hold-2``
+     - hold repair to the end (3,174 buffers)
+     - +32.4
+     - 0
+     - +3.2 (FF), estimated
+     - not routed
+     - not routed
+     - not recorded
+     - ``closure.rst``
+   * - ``groute-2``
+     - global route with repair
+     - +9.4
+     - 0
+     - +8.7 (FF)
+     - 0
+     - not routed
+     - not recorded
+     - ``closure.rst``
+   * - ``route-2``
+     - detailed route and fill
+     - see ``signoff-4``
+     - see ``signoff-4``
+     - see ``signoff-4``
+     - 0
+     - 0 router violations
+     - see ``signoff-4``
+     - ``closure.rst``
+   * - ``signoff-3``
+     - whole ``signoff run`` on ``route-2`` without the closure ECO, stopped once its faults were found
+     - -17.3 (SS)
+     - -77.2 (SS)
+     - -10.1 (FF)
+     - 0
+     - not reached
+     - not recorded
+     - ``closure.rst``

@@ -71,9 +71,9 @@ proc net_pins {} {
 }
 
 # Repair
-# Setup keeps room for the late kit's capacitance, measured on the first routed design, and hold keeps a few ps for
-# a top level's flat timing.
-set eco_setup_margin 40
+# Setup keeps room for the late kit's capacitance, which cost 41 ps of setup slack at SS on route-2 (run
+# latekit-cost), and hold keeps a few ps for a top level's flat timing.
+set eco_setup_margin 45
 set eco_hold_margin 8
 # Fill comes out first, so that new and resized cells find room. The routed cells are locked, so that detailed
 # placement moves only what the repair added or resized.
