@@ -20,7 +20,7 @@ CHECK_TOOLS := openroad yosys iverilog vvp timeout sha256sum
 SCAN_SOURCES := scripts/scan_shift_tb.sv scripts/icg_model.sv model/fakeregfile_32x46.sv
 RESET_SOURCES := scripts/reset_tb.sv scripts/icg_model.sv model/fakeregfile_32x46.sv
 RESET_RTL := rtl/stq_pkg.sv $(filter-out rtl/stq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-CLOCK_INPUTS := scripts/clock_skew.tcl flow/settings.tcl flow/sdc/stq_func.sdc flow/sdc/stq_scan.sdc
+CLOCK_INPUTS := scripts/clock_skew.tcl flow/settings.tcl flow/layer_rc.tcl flow/sdc/stq_func.sdc flow/sdc/stq_scan.sdc
 
 # Content stamp of the prerequisites, with the limits given as argument
 define check_stamp

@@ -82,7 +82,7 @@ pdn: $(FLOW_BUILD)/3_pdn.odb
 scan: $(FLOW_BUILD)/4_scan.odb
 
 # Placement
-PLACE_INPUTS := $(FLOW_BUILD)/4_scan.odb flow/scripts/place.tcl flow/settings.tcl flow/sdc/stq_func.sdc \
+PLACE_INPUTS := $(FLOW_BUILD)/4_scan.odb flow/scripts/place.tcl flow/settings.tcl flow/layer_rc.tcl flow/sdc/stq_func.sdc \
 	flow/sdc/stq_scan.sdc
 
 $(FLOW_BUILD)/5_1_global.sha256: $(PLACE_INPUTS) FORCE
@@ -91,7 +91,7 @@ $(FLOW_BUILD)/5_1_global.sha256: $(PLACE_INPUTS) FORCE
 $(FLOW_BUILD)/5_1_global.odb: $(FLOW_BUILD)/5_1_global.sha256
 	$(call run_stage,5_1_global,$(OPENROAD_STAGE) flow/scripts/place.tcl)
 
-PLACE_FINISH_INPUTS := $(FLOW_BUILD)/5_1_global.odb flow/scripts/place_finish.tcl flow/scripts/stitch.tcl \
+PLACE_FINISH_INPUTS := $(FLOW_BUILD)/5_1_global.odb flow/scripts/place_finish.tcl flow/layer_rc.tcl flow/scripts/stitch.tcl \
 	flow/scripts/scan_enable.tcl flow/settings.tcl flow/sdc/stq_func.sdc flow/sdc/stq_scan.sdc
 
 $(FLOW_BUILD)/5_place.sha256: $(PLACE_FINISH_INPUTS) FORCE

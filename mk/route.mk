@@ -3,7 +3,7 @@
 .PHONY: cts groute route eco final gds views
 
 # Clock tree and post-tree repair
-CTS_INPUTS := $(FLOW_BUILD)/5_place.odb flow/scripts/cts.tcl flow/scripts/split_leaves.tcl flow/scripts/restitch.tcl flow/settings.tcl flow/sdc/stq_func.sdc flow/sdc/stq_scan.sdc
+CTS_INPUTS := $(FLOW_BUILD)/5_place.odb flow/scripts/cts.tcl flow/scripts/split_leaves.tcl flow/scripts/restitch.tcl flow/settings.tcl flow/layer_rc.tcl flow/sdc/stq_func.sdc flow/sdc/stq_scan.sdc
 
 $(FLOW_BUILD)/6_3_setup.sha256: $(CTS_INPUTS) FORCE
 	$(stamp)
@@ -13,7 +13,7 @@ $(FLOW_BUILD)/6_3_setup.odb: $(FLOW_BUILD)/6_3_setup.sha256
 	@cat $(FLOW_REPORTS)/cts_timing.txt
 
 # Hold repair
-$(FLOW_BUILD)/6_cts.sha256: $(FLOW_BUILD)/6_3_setup.odb flow/scripts/hold.tcl flow/settings.tcl FORCE
+$(FLOW_BUILD)/6_cts.sha256: $(FLOW_BUILD)/6_3_setup.odb flow/scripts/hold.tcl flow/settings.tcl flow/layer_rc.tcl FORCE
 	$(stamp)
 
 $(FLOW_BUILD)/6_cts.odb: $(FLOW_BUILD)/6_cts.sha256
@@ -23,7 +23,7 @@ $(FLOW_BUILD)/6_cts.odb: $(FLOW_BUILD)/6_cts.sha256
 cts: $(FLOW_BUILD)/6_cts.odb
 
 # Global route and repair on its estimates
-$(FLOW_BUILD)/7_groute.sha256: $(FLOW_BUILD)/6_cts.odb flow/scripts/groute.tcl flow/settings.tcl FORCE
+$(FLOW_BUILD)/7_groute.sha256: $(FLOW_BUILD)/6_cts.odb flow/scripts/groute.tcl flow/settings.tcl flow/layer_rc.tcl FORCE
 	$(stamp)
 
 $(FLOW_BUILD)/7_groute.odb: $(FLOW_BUILD)/7_groute.sha256
@@ -42,7 +42,7 @@ $(FLOW_BUILD)/8_route.odb: $(FLOW_BUILD)/8_route.sha256
 route: $(FLOW_BUILD)/8_route.odb
 
 # Closure ECO on the extracted routed design
-$(FLOW_BUILD)/8_eco.sha256: $(FLOW_BUILD)/8_route.odb flow/scripts/eco.tcl flow/settings.tcl \
+$(FLOW_BUILD)/8_eco.sha256: $(FLOW_BUILD)/8_route.odb flow/scripts/eco.tcl flow/settings.tcl flow/layer_rc.tcl \
 	flow/sdc/stq_func.sdc flow/sdc/stq_scan.sdc FORCE
 	$(stamp)
 

@@ -229,3 +229,83 @@ at 2.7 million violations after its first pass, so we stopped it. The ECO now
 removes every signal wire and keeps the guides. That run was still in the
 router's first pass when this record was written, on a machine shared with
 the sign-off runs.
+
+Late kit cost (``latekit-cost``)
+--------------------------------
+
+``signoff run --only slack`` on ``route-2``'s final database with the late
+kit's extraction rules (``scripts/late_kit.py``: M1 to M7 capacitance raised
+12%, 3,050 entries) in every corner, against ``signoff-4`` on the same
+database with the kit's rules:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - kit's rules (``signoff-4``)
+     - late kit's rules (``latekit-cost``)
+   * - setup at SS, func
+     - -17.3 ps, 8 endpoints
+     - -58.5 ps
+   * - hold at FF
+     - -10.1 ps, 3 endpoints
+     - -15.1 ps, 14 endpoints (shift)
+
+The late kit costs 41 ps of setup slack at SS on this database, about 3.5% of
+the period, so the stock design needs at least that much to leave the late
+kit's ECO only small repairs. The closure ECO now repairs setup to a margin of
+45 ps. ``route-2`` does not have it.
+
+Wire estimates against extraction (``rc-fit``)
+----------------------------------------------
+
+``scripts/calibrate_rc.tcl`` measures the routed length of every net of
+``route-2`` on each layer and its vias by cut, extracts it with the kit's
+rules, and fits the unit capacitance and resistance of each layer by
+non-negative least squares (R² 0.983 on signal nets, 0.975 on clock nets). It
+writes ``flow/layer_rc.tcl``, which every stage from placement on now reads
+after the platform's values. The fit moved capacitance by at most 12% (M6) and
+resistance mostly on M2 (0.0299 against 0.0462 kohm/um), and the placement
+estimate's resistance per um leaves out the vias of pin stacks, which carry
+half the extracted resistance but sit off the driver-to-load path.
+
+The comparison ran in sessions of its own with the slow corner, the ``func``
+constraints and ``scan_en`` at 0, against the extraction of ``route-2``
+(worst setup -17.3 ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Estimate
+     - Worst setup (ps)
+     - Gap (ps)
+     - Error on the 20 worst endpoints, mean (max)
+   * - global route, platform values
+     - +2.7
+     - 20.0
+     - +39.1 (57.4)
+   * - global route, fitted values
+     - -4.3
+     - 13.0
+     - +40.6 (56.9)
+   * - placement estimate on the routed netlist, platform values
+     - +9.5
+     - 26.8
+     - +83.2 (100.4)
+   * - the same, fitted values, clock on M5
+     - +0.5
+     - 17.8
+     - +74.2 (90.0)
+
+The worst slack now lands within 20 ps of extraction, but the worst paths do
+not. All 20 run from ``u_commit.head`` to ``u_drain.read_tag`` through a
+buffer chain with fanouts of 28 to 72. On one of its nets, global route and
+extraction agree on capacitance (20.4 against 19.4 fF) and total resistance,
+but the router chains the loads, so the resistance in series to the far load
+is 3.0 against 1.5 kohm and the wire delay 67 against 34 ps. Across the design,
+nets with 32 or more loads have 1.38 times the Elmore delay of the global
+route estimate. No value per um mends that. The next step is to buffer those
+nets as trees, or to derate high-fanout nets in the repairs. The fitted values
+have not yet been through a whole run.

@@ -57,6 +57,7 @@ if {$routed} {
     read_spef $::env(CHECK_SPEF)
 } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
+    source flow/layer_rc.tcl
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
 }

@@ -39,6 +39,7 @@ result [expr {[llength $unmatched] == 0}] "constraints match" "[llength $unmatch
 
 # Endpoints
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/layer_rc.tcl
 estimate_parasitics -placement
 utl::teeStringBegin
 check_setup -verbose

@@ -19,6 +19,7 @@ foreach sdc $flow_sdc_files {
     read_sdc $sdc
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/layer_rc.tcl
 set_dont_use $dont_use_cells
 
 proc count_instances {} {

@@ -19,6 +19,7 @@ foreach sdc $flow_sdc_files {
 }
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/layer_rc.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_routing_layers -clock $clock_min_routing_layer-$max_routing_layer

@@ -19,6 +19,7 @@ foreach sdc $flow_sdc_files {
 }
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/layer_rc.tcl
 
 # Layers
 # M1 carries the cells' own pins and rails only. Clocks start at M4, above the macro pins' layer crossings.

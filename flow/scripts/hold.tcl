@@ -14,6 +14,7 @@ foreach lib [corner_libraries FF] {
 }
 read_db $build/6_3_setup.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/layer_rc.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 foreach sdc $flow_sdc_files {

@@ -23,6 +23,7 @@ if {[regexp {\[WARNING STA-\d+\][^\n]*(not found|no valid objects)[^\n]*} $messa
     error "a constraint matches nothing: $line"
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/layer_rc.tcl
 set_dont_use $dont_use_cells
 
 # Tie cells
