@@ -309,3 +309,66 @@ nets with 32 or more loads have 1.38 times the Elmore delay of the global
 route estimate. No value per um mends that. The next step is to buffer those
 nets as trees, or to derate high-fanout nets in the repairs. The fitted values
 have not yet been through a whole run.
+
+Sign-off of ``route-2`` (``signoff-4``)
+---------------------------------------
+
+The whole ``signoff run`` in both modes at SS, TT and FF, on ``route-2``
+with the final stage run again by hand with the port-name fix. It took 47
+minutes on 8 jobs, beside other runs. It ends SIGNOFF FAIL on its record check
+alone, since the figures moved far from those recorded for the previous
+design: 25 checks pass, and slack, electrical and IR drop are open. The
+record was renewed with ``--record`` on the checks that carry those figures
+(``signoff-4r``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - ``signoff-1`` (previous RTL and flow)
+     - ``signoff-4``
+   * - setup at SS
+     - -65.0 ps, 351 endpoints
+     - -17.3 ps, 8 endpoints
+   * - hold at FF
+     - -10.8 ps, 233 endpoints
+     - -10.1 ps, 3 endpoints
+   * - data slew
+     - 2.85 ns on 66 pins (one tie cell)
+     - 0.37 ns on 59 scan enable pins
+   * - clock pin slew at TT
+     - 113.6 ps on 72 pins
+     - 38.5 ps, none over 60
+   * - clock latency, skew at SS
+     - 333 ps, 61 ps
+     - 356 ps, 74 ps
+   * - port skew at SS
+     - 29.6 ps
+     - 44.0 ps (at most 58.8)
+   * - power at TT, register files
+     - 117.0 mW, 94.8 mW
+     - 73.5 mW, 53.6 mW *(estimates)*
+   * - IR drop, VDD and VSS
+     - 14.9%, 19.7% (13 assumed bumps)
+     - 4.35%, 4.68% (all M9 straps)
+   * - wire length
+     - 604,849 um
+     - 533,288 um
+   * - SLVT share (``make checks``)
+     - 16.3%
+     - 11.4%
+
+The project's checks on the same database: scan shift passes on all 16
+chains, SLVT 11.4%, and the clock check passes at SS and misses at FF by one
+write clock, 0.8 ps before its window. With arrivals taken midway between
+early and late, the clock check reads the mean (355.8 ps at SS, 213.4 ps at
+FF) and the skew (74.1 ps) that sign-off reads. Before, it took late arrivals
+and its extraction never reached the timer, which gave the 202 ps of the
+previous round.
+
+The setup misses now all run from ``u_commit.head`` through the drain's read
+select into ``u_drain.read_tag``, where repair left a chain of four buffers
+with fanouts of 28 to 72. The remaining hold misses are three shift paths from
+``u_credit.bank_count[12]`` into entry ``SI`` pins. The closure ECO repairs
+both in its own timing.

@@ -244,3 +244,39 @@ typical-only view and are estimates.
      - not reached
      - not recorded
      - ``closure.rst``
+   * - ``signoff-4``
+     - whole ``signoff run`` on ``route-2`` with the port-name fix, final stage by hand: FAIL on record only
+     - -17.3 (SS)
+     - -77.2 (SS)
+     - -10.1 (FF)
+     - 0
+     - 0 judged markers
+     - 9,457 (48.1% utilization)
+     - ``closure.rst``
+   * - ``latekit-cost``
+     - ``slack`` on ``route-2`` with the late kit's extraction rules
+     - -58.5 (SS)
+     - not recorded
+     - -15.1 (FF)
+     - 0
+     - n/a
+     - 9,457
+     - ``closure.rst``
+   * - ``rc-fit``
+     - layer RC fitted to ``route-2``'s extraction
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``closure.rst``
+   * - ``eco-1``
+     - closure ECO on ``route-2``, stopped in detailed route
+     - -17.3 before repair
+     - -77.2 before repair
+     - -10.1 (FF) before repair
+     - n/a
+     - stopped
+     - n/a
+     - ``closure.rst``

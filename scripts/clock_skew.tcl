@@ -30,7 +30,7 @@ if {[info exists ::env(CHECK_CASE)]} {
 
 # Clocks
 # The functional constraints give the clocks, the clock ports' drivers, the derates and case analysis, as at
-# sign-off, and arrivals are the late ones that sign-off averages.
+# sign-off. An arrival is taken midway between its early and late values, as sign-off takes the mean.
 foreach sdc $flow_sdc_files {
     read_sdc $sdc
 }
@@ -67,7 +67,7 @@ puts "parasitics: [expr {$routed ? {extracted} : {estimated from placement}}]"
 # Registers come from the timer. A macro's read and write clocks are taken from its pins, since the timer counts
 # only the one with a setup check as a register clock. Clock gates are not sinks.
 proc arrival {clock pin} {
-    set value [get_property $pin arrival_max_rise]
+    set value [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
     if {![string is double -strict $value]} {
         error "no arrival of $clock at [get_full_name $pin]"
     }
