@@ -280,3 +280,12 @@ typical-only view and are estimates.
      - stopped
      - n/a
      - ``closure.rst``
+   * - ``signoff-4r``
+     - ``--record`` on slack, electrical, power, routing, exceptions, constrained and clocks of ``signoff-4``'s database
+     - -17.3 (SS)
+     - -77.2 (SS)
+     - -10.1 (FF)
+     - 0
+     - n/a
+     - 9,457
+     - ``closure.rst``, ``signoff.csv``

@@ -6,13 +6,13 @@ stq,bench_store_write_per_kcycle,2000
 stq,cell_area_um2,9536.62
 stq,core_area_um2,23294.4
 stq,die_area_um2,23962.5
-stq,excepted_endpoints,322
+stq,excepted_endpoints,320
 stq,exceptions,15
-stq,hold_slack_ns,-0.010811
+stq,hold_slack_ns,-0.010087
 stq,max_delays_ns,1.176
 stq,period_ns,1.176
-stq,power_mw,116.973
-stq,setup_slack_ns,-0.064955
+stq,power_mw,73.5369
+stq,setup_slack_ns,-0.01727
 stq,synth_cells,58103
-stq,timed_endpoints,41352
-stq,wire_length_um,604849
+stq,timed_endpoints,42975
+stq,wire_length_um,533288

@@ -55,7 +55,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/stq.toml --only lock,design,bench,coverage,mutants`, then synthesis and the flow through placement, the check that nothing is unconstrained and every constraint matches, `signoff run --early` on the placed database, and `scripts/check_floorplan.tcl` with its bad inputs. It took 19.7 minutes on 12 threads in a clean clone.
+It runs `signoff run signoff/stq.toml --only lock,design,bench,coverage,mutants`, then synthesis and the flow through placement, the check that nothing is unconstrained and every constraint matches, `signoff run --early` on the placed database, and `scripts/check_floorplan.tcl` with its bad inputs. In a clean clone it took 31.8 minutes on a machine shared with sign-off runs, 15.5 of them in timing-driven global placement, which the flow and CI now share. That is over the 20 minutes aimed at.
 
 Outside CI:
 
