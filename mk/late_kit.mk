@@ -8,7 +8,7 @@ ECO_STOCK_DB := $(FLOW_BUILD)/9_final.odb
 
 ECO_STAGE := ECO_BUILD=$(ECO_BUILD) LATE_KIT_BUILD=$(LATE_KIT_BUILD) ECO_STOCK_DB=$(ECO_STOCK_DB) \
 	FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	timeout 7200 openroad -no_init -threads $(FLOW_THREADS) -exit
+	timeout 10800 openroad -no_init -threads $(FLOW_THREADS) -exit
 ECO_CHANGES := ECO_STOCK_DB=$(ECO_STOCK_DB) ECO_DB=$(ECO_BUILD)/9_eco.odb ECO_BANNED=$(LATE_KIT_BUILD)/banned_cells.txt \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 timeout 900 openroad -no_init -threads 1 -exit
 

@@ -46,7 +46,7 @@ Open:
 - the project's clock check: at FF one register file write clock arrives 0.8 ps before its window (the rest of the check passes, and it now reads the same mean and skew as sign-off);
 - the flow's fitted layer RC (`flow/layer_rc.tcl`) has not yet been through a whole run, and the `clk` port's driver sees 185 ps of slew on the root net, which the tree's root should sit closer to;
 - `make signoff` has not been run as one command from a clean checkout in this round;
-- the late kit: its banned list (69 masters), layer RC and extraction rules (`scripts/late_kit.py`) and the change check (`scripts/eco_changes.tcl`) are in, and its cost on `route-2` is measured. The ECO stage (`flow/scripts/late_kit_eco.tcl`, `make late-eco`, `make check-eco`) and the `stq_eco` configuration are written but have not run to the end, so `stq_eco` has no figures, no sign-off and no views yet, and `make signoff` does not build it;
+- the late kit: its banned list (69 masters), layer RC and extraction rules (`scripts/late_kit.py`) and the change check (`scripts/eco_changes.tcl`) are in, and its cost on `route-2` is measured. The ECO stage (`flow/scripts/late_kit_eco.tcl`, `make late-eco`, `make check-eco`) ran once to the end on `route-2` (run `late-eco-1`, before any stock closure): 39 banned instances replaced, 0.36% of standard cells changed, and with the late kit's extraction setup +2.3 ps at SS and hold +7.2 ps at FF in `signoff run signoff/stq_eco.toml --only frozen,placement,timing`. Its equivalence, DRC, LVS, power, IR drop and goals were not run, `stq_eco` has no views, and `make signoff` does not build it yet;
 - the hand-off views were not checked against the design, and release 1.0 has not been made.
 
 ## Use
