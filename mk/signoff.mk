@@ -1,12 +1,27 @@
-# Whole sign-off of the routed design and the project's own checks, outside CI. From a clean checkout this
-# rebuilds everything from synthesis to GDS first.
+# Whole sign-off of both levels and the project's own checks, outside CI. From a clean checkout this rebuilds
+# the stock block from synthesis to GDS, then the late kit ECO on a copy of its routed database.
+#   stq      the stock block (signoff/stq.toml)
+#   stq_eco  the block after the late kit ECO (signoff/stq_eco.toml)
+# Sign-off of the stock block and the ECO build run side by side (four and eight threads). Every part runs even
+# when one before it fails, and the target fails at the end if any part failed.
 
-SIGNOFF_RUN_THREADS := 8
+SIGNOFF_RUN_THREADS := 4
 
-.PHONY: signoff signoff-run
+.PHONY: signoff signoff-stq signoff-stq-eco signoff-stock-and-eco
 
-signoff-run: $(FLOW_BUILD)/9_final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_RUN_THREADS)
+signoff-stq: $(FLOW_BUILD)/9_final.gds
+	signoff run signoff/stq.toml -j $(SIGNOFF_RUN_THREADS)
 
-signoff: signoff-run
-	$(MAKE) --no-print-directory -j 4 checks check-cases-scripts DB=$(FLOW_BUILD)/9_final.odb
+signoff-stq-eco: $(ECO_BUILD)/9_eco.gds $(ECO_BUILD)/changed_instances.txt
+	signoff run signoff/stq_eco.toml -j $(SIGNOFF_RUN_THREADS)
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory $(FLOW_BUILD)/9_final.gds || exit 1; \
+	$(MAKE) --no-print-directory -j 2 signoff-stq late-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-stq-eco || status=1; \
+	$(MAKE) --no-print-directory -j 4 checks check-cases-scripts DB=$(FLOW_BUILD)/9_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-eco || status=1; \
+	echo "signoff: stq $$(grep -o '"verdict": *"[A-Z]*"' $(BUILD)/signoff/stq/report.json 2>/dev/null || echo none)," \
+		"stq_eco $$(grep -o '"verdict": *"[A-Z]*"' $(BUILD)/signoff/stq_eco/report.json 2>/dev/null || echo none)"; \
+	exit $$status

@@ -58,6 +58,20 @@ estimate_parasitics -placement
 set cells_before_tree [count_instances]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} \
     -sink_clustering_enable -apply_ndr none
+
+# Clock input buffers
+# The tree's root buffer stands among its sinks, so the constraints' driving cell at the clk port drove the
+# whole root wire, 21 fF on placement estimates and 185 ps of slew in sign-off (run signoff-4). A buffer beside
+# each clock pin now takes that wire, and the port sees one buffer input. The buffer goes on the pin and is
+# legalised with the rest after repair. Its name keeps it out of the leaf splitting below and out of the taps.
+foreach port {clk aclk} {
+    set bterm [$block findBTerm $port]
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx12_ASAP7_75t_SL -location [list $x $y] \
+        -buffer_name clkport_$port -net_name clkport_net_$port
+}
 source flow/scripts/split_leaves.tcl
 set tree_buffers [expr {[count_instances] - $cells_before_tree}]
 

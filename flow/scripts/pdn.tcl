@@ -18,9 +18,13 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+# M7 to M9 repeat every 10.8 um. At 21.6 um no M7 strap stood between x = 75 and the notch's edge at 92 um, and
+# the M8 straps there were trimmed at the last M9 strap, so the register files beside the notch and on the east
+# edge drew their current sideways through M6 and a single M5 strap: 4.35% of drop at their supply pins (run
+# signoff-4). The same database with this grid drops 2.09% (run ir-grid, which lists the other grids tried).
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
 
 # Vias
 # The V6 and V8 arrays take wider cut pitches than pdngen picks, to keep the deck's via spacing.
