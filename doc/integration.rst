@@ -172,18 +172,20 @@ Supply
 
 The block has one supply net and one ground, ``VDD`` and ``VSS``. Its supply
 pins are its vertical M9 straps, 1.6 um wide. They come in pairs, ``VSS`` to
-the west and ``VDD`` 1.6 um east of it, repeating every 21.6 um. The
+the west and ``VDD`` 1.6 um east of it, repeating every 10.8 um. The
 easternmost ``VSS`` strap has no partner, because its ``VDD`` strap would fall
 outside the core. The straps under the notch stop 1 um short of it.
 
-=======  =======  ============================  =====================
-Net      Straps   West edge x (um)              y (um)
-=======  =======  ============================  =====================
-``VDD``  4        8.88, 30.48, 52.08, 73.68     1.071 to 171.729
-``VDD``  2        95.28, 116.88                 1.071 to 102.68
-``VSS``  4        5.68, 27.28, 48.88, 70.48     1.071 to 171.729
-``VSS``  3        92.08, 113.68, 135.28         1.071 to 102.68
-=======  =======  ============================  =====================
+=======  =======  ==================================================  =====================
+Net      Straps   West edge x (um)                                    y (um)
+=======  =======  ==================================================  =====================
+``VDD``  8        8.88, 19.68, 30.48, 41.28, 52.08, 62.88, 73.68,     1.071 to 172.48
+                  84.48
+``VDD``  4        95.28, 106.08, 116.88, 127.68                       1.071 to 102.68
+``VSS``  8        5.68, 16.48, 27.28, 38.08, 48.88, 59.68, 70.48,     1.071 to 171.729
+                  81.28
+``VSS``  5        92.08, 102.88, 113.68, 124.48, 135.28               1.071 to 102.68
+=======  =======  ==================================================  =====================
 
 No strap reaches the block's edge, so the straps are fed from above and not
 by abutment. The grid below them, from M8 down to the rails, has no pins.

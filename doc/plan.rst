@@ -576,13 +576,13 @@ and the sparse vertical M7 straps exist to join them. The notch has no grid.
      - straps 0.288 um wide at a 5.4 um pitch
    * - M7
      - vertical
-     - straps 0.544 um wide, one pair every 21.6 um, joining M6 to M8
+     - straps 0.544 um wide, one pair every 10.8 um, joining M6 to M8
    * - M8
      - horizontal
-     - straps 1.6 um wide, one pair every 21.6 um
+     - straps 1.6 um wide, one pair every 10.8 um
    * - M9
      - vertical
-     - straps 1.6 um wide, one pair every 21.6 um. These are the block's
+     - straps 1.6 um wide, one pair every 10.8 um. These are the block's
        supply pins.
 
 The vias from M6 to M7 and from M8 to M9 are spread to the pitches that the
@@ -590,7 +590,7 @@ ASAP7 rule deck needs. The M7 straps share their tracks with the west trunk.
 The trunk carries about 500 north-south signals: the 192 request bits of the
 three load ports and the results of four banks of about 77 bits. A 12 um band
 offers about 250 tracks on M5 and 187 on M7, and M3 takes the rest. At a
-21.6 um pitch no more than one M7 pair, about 20 tracks, falls over the band.
+10.8 um pitch no more than two M7 pairs, about 40 tracks, fall over the band.
 
 The limit for static IR drop is 3% per rail, counting 1.2 mW for each macro
 (19.2 mW for the 16). In a hierarchy the drops of the levels add, so the limit
@@ -599,9 +599,12 @@ its supply pins, the M9 straps, to its cells. Sign-off therefore feeds each
 net over all of its M9 straps, and the chip must deliver the supply at every
 strap within its own share (see the integration notes). A feed from a few
 assumed bumps would put the chip's spreading inside the block's share, so that
-figure is kept in the run record for comparison only. The grid above is our
-starting point, and the drop analysis on the routed design sets the final
-pitches.
+figure is kept in the run record for comparison only. The upper straps were
+first placed every 21.6 um. The drop analysis of the routed design showed
+that the macros beside the notch and on the east edge then had no M7 strap
+within 15 um and drew their current sideways through M6 (4.35% of drop), so
+M7 to M9 now repeat every 10.8 um (2.09% on the same design, run
+``ir-grid``).
 
 The macro's Liberty view charges 1.345 pJ on every edge of either clock pin,
 whatever ``ren_in`` and ``wen_in`` say, so an ungated macro draws about 4.6 mW
@@ -614,9 +617,10 @@ and ``wen_in`` still carries the route's decision.
 Clocking
 --------
 
-``clk`` enters on the north edge west of the notch. The tree builder drives
-four bank subtrees and the two bands from one root near the pin, with its wire
-estimate set for M5. It builds a tree below each of the clock gates first
+``clk`` enters on the north edge west of the notch. A ``BUFx12`` beside the
+pin (and one beside the ``aclk`` pin) takes the wire to the root, so the
+chip's driver sees one buffer input. The tree builder drives four bank
+subtrees and the two bands from one root, with its wire estimate set for M5. It builds a tree below each of the clock gates first
 and then balances the gates against the free flip-flops, so a flop behind a
 gate sees about a dozen buffers between the pin and its clock pin. The tree
 therefore uses SLVT buffers (``BUFx12``, ``BUFx8`` and ``BUFx4``). Under 5%

@@ -1,6 +1,6 @@
 # Clock tree, routing, fill and GDS, after placement. None of these targets is part of ci or ci-flow.
 
-.PHONY: cts groute route eco final gds views
+.PHONY: cts groute route eco final gds
 
 # Clock tree and post-tree repair
 CTS_INPUTS := $(FLOW_BUILD)/5_place.odb flow/scripts/cts.tcl flow/scripts/split_leaves.tcl flow/scripts/restitch.tcl flow/settings.tcl flow/layer_rc.tcl flow/sdc/stq_func.sdc flow/sdc/stq_scan.sdc
@@ -79,13 +79,3 @@ $(FLOW_BUILD)/9_final.gds: $(FLOW_BUILD)/9_final.odb
 		-r $(FLOW_HOME)/util/def2stream.py)
 
 gds: $(FLOW_BUILD)/9_final.gds
-
-# Hand-off views: abstract, parasitics and timing models by corner
-VIEWS_DIR := $(BUILD)/views
-
-views: $(FLOW_BUILD)/9_final.gds
-	@mkdir -p $(VIEWS_DIR)
-	$(call run_stage,views_SS,VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=SS $(OPENROAD_STAGE) flow/scripts/views.tcl)
-	$(call run_stage,views_TT,VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=TT $(OPENROAD_STAGE) flow/scripts/views.tcl)
-	$(call run_stage,views_FF,VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=FF $(OPENROAD_STAGE) flow/scripts/views.tcl)
-	cp $(FLOW_BUILD)/9_final.gds $(FLOW_BUILD)/9_final.v $(FLOW_BUILD)/9_final.sdc $(VIEWS_DIR)/

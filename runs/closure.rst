@@ -209,6 +209,51 @@ current through one M5 pair each, onto their M4 stripes, so the next grid
 gives the macros more M5 and M6 straps. That changes the power grid stage and
 everything after it, and did not fit in this session.
 
+Power grid from the drop analysis (``ir-grid``)
+-----------------------------------------------
+
+We took ``signoff-4``'s layout database, ripped up its power grid, built
+variants of it with ``pdngen`` and ran sign-off's own drop script on each
+copy, with the same instance powers and each net fed over all of its M9
+straps. Signal wires were left in place and ignored, so these copies are for
+the drop analysis only. The unchanged grid gave sign-off's figures again.
+
+The current map of the worst macro (bank 3's drain macro, at x = 85.3 to
+91.3 um beside the notch) showed the cause. The M7 straps stood at x = 70.2
+and 91.8 um, and the second one falls in the notch and was cut. The M8
+straps were trimmed at the last M9 strap (x = 75.3 um), so the macro drew its
+current sideways through M6 and along the one M5 strap at its west edge. The
+drain macros on the east edge below the notch had the same gap. More M5 and M6
+straps over the macros alone did not help, since the current still had no
+M7 near the macros:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Grid
+     - VDD drop
+     - VSS drop
+   * - as built (M7 to M9 every 21.6 um)
+     - 4.35%
+     - 4.68%
+   * - M5 straps every 1.08 um over each macro
+     - 5.23%
+     - not run
+   * - M5 every 1.08 um and M6 every 2.16 um over each macro
+     - macros unconnected (PSM-0069)
+     - not run
+   * - M7, M8 and M9 every 10.8 um
+     - 2.09%
+     - 2.15%
+
+The macro-only grids lost the core's M5 strap over the macro, and their own
+straps did not join the core grid. The flow now places M7, M8 and M9 every
+10.8 um (``flow/scripts/pdn.tcl``). Two M7 pairs may now fall over the west
+trunk's band, about 40 tracks of its 187 on M7. The figures above are on the
+old placement and routing. The rebuilt design's drop comes from its own
+sign-off.
+
 Closure ECO (``eco-1``, not finished)
 -------------------------------------
 

@@ -271,6 +271,15 @@ typical-only view and are estimates.
      - n/a
      - n/a
      - ``closure.rst``
+   * - ``ir-grid``
+     - drop analysis of ``signoff-4``'s database with other power grids
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``closure.rst``
    * - ``eco-1``
      - closure ECO on ``route-2``, stopped in detailed route
      - -17.3 before repair

@@ -1,21 +1,49 @@
-# stq hand-off views for chip integration: abstract, parasitics and one timing model per corner
+# stq hand-off views of one sign-off level: parasitics, abstract and timing model by corner, or constraints by mode
 # Each timing model is written in a session of its own with only its corner loaded, because with several corners
 # loaded the fast model gets the slow clock-to-output.
 source flow/settings.tcl
-set build $::env(FLOW_BUILD)
 set views $::env(VIEWS_DIR)
-set corner $::env(VIEWS_CORNER)
-set_thread_count $::env(FLOW_THREADS)
+set level $::env(VIEWS_LEVEL)
 
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+
+# Constraints of one mode
+# The SDC sources the sign-off helper, so the hand-off file is written back from the timer and stands alone. With
+# every corner's parasitics loaded, the helper picks the register nearest the mean clock arrival at all corners.
+if {[info exists ::env(VIEWS_MODE)]} {
+    set mode $::env(VIEWS_MODE)
+    set corners {SS TT FF}
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [corner_libraries $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db $::env(VIEWS_DB)
+    foreach corner $corners {
+        read_spef -corner $corner $views/stq_$corner.spef
+    }
+    set ::clock_tree_built 1
+    foreach sdc $::env(VIEWS_SDC) {
+        read_sdc $sdc
+    }
+    set_propagated_clock [all_clocks]
+    write_sdc -no_timestamp $views/stq_$mode.sdc
+    exit
+}
+
+set corner $::env(VIEWS_CORNER)
 foreach lib [corner_libraries $corner] {
     read_liberty $lib
 }
-read_db $build/9_final.odb
+read_db $::env(VIEWS_DB)
+if {$::env(VIEWS_LAYER_RC) ne ""} {
+    source $::env(VIEWS_LAYER_RC)
+}
 
 # Parasitics
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(VIEWS_RULES)
 write_spef $views/stq_$corner.spef
 
 # Abstract
@@ -66,13 +94,15 @@ if {$corner eq "SS"} {
 }
 
 # Timing model
-# The port drivers are replaced by ideal edges before the model is written, since write_timing_model counts the
-# clock port's driving cell into every arc.
+# The port drivers are left out while the constraints are read. write_timing_model counts the clock port's driving
+# cell into every arc, and set_input_transition does not take a driving cell away.
+rename set_driving_cell {}
+proc set_driving_cell {args} {}
+read_spef $views/stq_$corner.spef
 set ::clock_tree_built 1
 foreach sdc $flow_sdc_files {
     read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
 set_input_transition 0 [all_inputs]
-read_spef $views/stq_$corner.spef
-write_timing_model -library_name stq_$corner $views/stq_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name stq $views/stq_$corner.lib

@@ -1,0 +1,67 @@
+# Hand-off views of both sign-off levels, and their check against the database and sign-off's timing. None of these
+# targets is part of ci or ci-flow.
+
+VIEWS_BUILD := $(BUILD)/views
+VIEWS_THREADS := 4
+
+# Modes, as in the [[mode]] tables of signoff/stq.toml and signoff/stq_eco.toml
+VIEWS_SDC_func := flow/sdc/stq_func.sdc flow/sdc/stq_scan.sdc
+VIEWS_SDC_shift := flow/sdc/stq_shift.sdc flow/sdc/stq_scan.sdc
+
+# Sign-off output of each level, read by the check
+SIGNOFF_OUT_stq ?= $(BUILD)/signoff/stq
+SIGNOFF_OUT_stq_eco ?= $(BUILD)/signoff/stq_eco
+
+VIEWS_OPENROAD := PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 timeout 3600 openroad -no_init -threads $(VIEWS_THREADS) -exit
+
+.PHONY: views views-stq views-stq-eco check-views case-views-pin-moved
+
+views: views-stq views-stq-eco
+
+views-stq views-stq-eco: private FLOW_LOGS := $(VIEWS_BUILD)/logs
+
+# Sessions of one level, from its database (without extension), extraction rules and extra layer RC
+VIEWS_SESSION = VIEWS_DB=$(2).odb VIEWS_LEVEL=$(1) VIEWS_DIR=$(VIEWS_BUILD)/$(1) VIEWS_RULES=$(3) VIEWS_LAYER_RC=$(4)
+VIEWS_CORNER = $(VIEWS_SESSION) VIEWS_CORNER=$(5) $(VIEWS_OPENROAD) flow/scripts/views.tcl
+VIEWS_MODE = $(VIEWS_SESSION) VIEWS_MODE=$(5) VIEWS_SDC="$(VIEWS_SDC_$(5))" SIGNOFF_MODE=$(5) \
+	$(VIEWS_OPENROAD) flow/scripts/views.tcl
+
+# Corners run one after another, then each mode reads back the three corners' parasitics.
+define write_views
+	@rm -rf $(VIEWS_BUILD)/$(1)
+	@mkdir -p $(VIEWS_BUILD)/$(1)
+	$(call run_stage,views_$(1)_SS,$(call VIEWS_CORNER,$(1),$(2),$(3),$(4),SS))
+	$(call run_stage,views_$(1)_TT,$(call VIEWS_CORNER,$(1),$(2),$(3),$(4),TT))
+	$(call run_stage,views_$(1)_FF,$(call VIEWS_CORNER,$(1),$(2),$(3),$(4),FF))
+	$(call run_stage,views_$(1)_func,$(call VIEWS_MODE,$(1),$(2),$(3),$(4),func))
+	$(call run_stage,views_$(1)_shift,$(call VIEWS_MODE,$(1),$(2),$(3),$(4),shift))
+	cp $(2).gds $(VIEWS_BUILD)/$(1)/stq.gds
+	cp $(2).v $(VIEWS_BUILD)/$(1)/stq.v
+endef
+
+views-stq: $(FLOW_BUILD)/9_final.gds
+	$(call write_views,stq,$(FLOW_BUILD)/9_final,$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules,)
+
+views-stq-eco: $(ECO_BUILD)/9_eco.gds $(ECO_BUILD)/changed_instances.txt $(LATE_KIT_FILES)
+	$(call write_views,stq_eco,$(ECO_BUILD)/9_eco,$(LATE_KIT_BUILD)/rcx_patterns.rules,$(LATE_KIT_BUILD)/layer_rc.tcl)
+	cp $(ECO_BUILD)/changed_instances.txt $(VIEWS_BUILD)/stq_eco/
+
+# Check of the views
+# Each level is checked once against its own database and sign-off output, and a moved pin must fail the check.
+CHECK_VIEWS = VIEWS_DIR=$(VIEWS_BUILD)/$(1) VIEWS_DB=$(2) VIEWS_SIGNOFF=$(3) VIEWS_CONFIG=$(4) \
+	timeout 900 openroad -python -no_init -threads 1 -exit scripts/check_views.py
+
+$(CHECKS_BUILD)/views/stq.log: FORCE
+	@mkdir -p $(@D)
+	$(call run_check,check_views,$(call CHECK_VIEWS,stq,$(FLOW_BUILD)/9_final.odb,$(SIGNOFF_OUT_stq),signoff/stq.toml))
+
+$(CHECKS_BUILD)/views/stq_eco.log: FORCE
+	@mkdir -p $(@D)
+	$(call run_check,check_views,$(call CHECK_VIEWS,stq_eco,$(ECO_BUILD)/9_eco.odb,$(SIGNOFF_OUT_stq_eco),signoff/stq_eco.toml))
+
+check-views: $(CHECKS_BUILD)/views/stq.log $(CHECKS_BUILD)/views/stq_eco.log
+	@for log in $^; do echo "$$log:"; grep "^views\|^check_views" $$log; done
+
+case-views-pin-moved:
+	$(call expect_failure,views_pin_moved,^check_views FAIL,VIEWS_CASE=tests/cases/views_pin_moved.py \
+		$(call CHECK_VIEWS,stq,$(FLOW_BUILD)/9_final.odb,$(SIGNOFF_OUT_stq),signoff/stq.toml))
