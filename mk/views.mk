@@ -14,7 +14,7 @@ SIGNOFF_OUT_stq_eco ?= $(BUILD)/signoff/stq_eco
 
 VIEWS_OPENROAD := PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 timeout 3600 openroad -no_init -threads $(VIEWS_THREADS) -exit
 
-.PHONY: views views-stq views-stq-eco check-views case-views-pin-moved
+.PHONY: views views-stq views-stq-eco check-views check-views-cases
 
 views: views-stq views-stq-eco
 
@@ -47,7 +47,8 @@ views-stq-eco: $(ECO_BUILD)/9_eco.gds $(ECO_BUILD)/changed_instances.txt $(LATE_
 	cp $(ECO_BUILD)/changed_instances.txt $(VIEWS_BUILD)/stq_eco/
 
 # Check of the views
-# Each level is checked once against its own database and sign-off output, and a moved pin must fail the check.
+# Each level is checked once against its own database and sign-off output. A moved pin and a shifted arc must each
+# fail the check.
 CHECK_VIEWS = VIEWS_DIR=$(VIEWS_BUILD)/$(1) VIEWS_DB=$(2) VIEWS_SIGNOFF=$(3) VIEWS_CONFIG=$(4) \
 	timeout 900 openroad -python -no_init -threads 1 -exit scripts/check_views.py
 
@@ -62,6 +63,8 @@ $(CHECKS_BUILD)/views/stq_eco.log: FORCE
 check-views: $(CHECKS_BUILD)/views/stq.log $(CHECKS_BUILD)/views/stq_eco.log
 	@for log in $^; do echo "$$log:"; grep "^views\|^check_views" $$log; done
 
-case-views-pin-moved:
-	$(call expect_failure,views_pin_moved,^check_views FAIL,VIEWS_CASE=tests/cases/views_pin_moved.py \
+check-views-cases:
+	$(call expect_failure,views_pin_moved,^FAIL abstract: port clk,VIEWS_CASE=tests/cases/views_pin_moved.py \
+		$(call CHECK_VIEWS,stq,$(FLOW_BUILD)/9_final.odb,$(SIGNOFF_OUT_stq),signoff/stq.toml))
+	$(call expect_failure,views_arc_shifted,^FAIL SS: st0_rsp_valid model slack,VIEWS_CASE=tests/cases/views_arc_shifted.py \
 		$(call CHECK_VIEWS,stq,$(FLOW_BUILD)/9_final.odb,$(SIGNOFF_OUT_stq),signoff/stq.toml))
