@@ -238,23 +238,40 @@ own.
 Hand-off views
 --------------
 
-``make views`` writes these views of the stock block. Those of ``stq_eco`` follow once its ECO has run.
+``make views`` writes the views of both levels, ``stq`` and ``stq_eco``, into
+folders of their own. The cell is named ``stq`` in both.
 
 ========================  ===================================================
 View                      Content
 ========================  ===================================================
 GDS                       layout, with the register files as empty cells
                           (the kit has no layout for them)
-abstract LEF              outline, signal pins, M9 straps as supply pins
+abstract LEF              outline cut back to the L, signal pins, M9 straps
+                          as supply pins
 Liberty                   one timing model for each corner, SS, TT and FF,
-                          written in ``func`` with ideal edges at the inputs
+                          written in ``func`` from the extracted design with
+                          ideal edges at the inputs and no driving cell
 netlist                   routed Verilog netlist with the stitched chains
-SPEF                      parasitics for each corner
-SDC                       ``stq_func.sdc`` or ``stq_shift.sdc`` by mode,
-                          each followed by ``stq_scan.sdc``
+SPEF                      parasitics for each corner (``stq_eco`` with the
+                          late kit's extraction rules)
+SDC                       ``stq_func.sdc`` and ``stq_shift.sdc``, one per
+                          mode, written out whole so that they stand alone
 changed-instance list     ``stq_eco`` only, every instance that the ECO
                           added, removed, resized or moved
 ========================  ===================================================
+
+The timing models are nominal: ``write_timing_model`` leaves out the 5% OCV
+derates and the clock uncertainty, which the chip must apply itself.
+``make check-views`` compares the abstract's pins (direction, layer and
+rectangle) and obstructions with the database, and each port's slack implied
+by the Liberty model at each corner with the slack sign-off gives the same
+port in ``func``. Sign-off records only the worst path of each endpoint, so
+inputs are compared only where such a path starts from them. The check does
+not compare hold, the ``shift`` mode, the reset ports (under a maximum delay
+exception), or the content of the GDS and SPEF beyond their presence. Its
+tolerance is 10% of the clock period, since the models carry neither
+derates nor the input driver, so an input arc that is wrong by less than
+about 100 ps can pass unseen.
 
 The ``fakeregfile_32x46`` macro has a typical timing view only, which every
 corner uses with a derate of 10% in place of 5%. Its Liberty view also
