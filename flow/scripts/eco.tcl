@@ -76,18 +76,10 @@ proc net_pins {} {
 # latekit-cost), and hold keeps a few ps for a top level's flat timing.
 set eco_setup_margin 45
 set eco_hold_margin 8
-# Fill comes out first, so that new and resized cells find room. The routed cells are locked, so that detailed
-# placement moves only what the repair added or resized.
+# Fill comes out first, so that new and resized cells find room.
 remove_fillers
 set before [instance_state]
 set pins_before [net_pins]
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
@@ -97,6 +89,21 @@ if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percen
         error $message
     }
     puts $report "hold repair stopped at its buffer cap"
+}
+
+# Legalize only what the repair added or widened
+# Every routed cell that is no wider than before is locked where it stands, so detailed placement moves only new
+# cells and those that grew. Locked before the repair, a cell sized up kept its place over its neighbour.
+set db [ord::get_db]
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    set stock_master [$db findMaster [lindex [dict get $before $name] 0]]
+    if {[[$inst getMaster] getWidth] <= [$stock_master getWidth]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
 }
 detailed_placement
 foreach inst $locked {
