@@ -417,3 +417,34 @@ select into ``u_drain.read_tag``, where repair left a chain of four buffers
 with fanouts of 28 to 72. The remaining hold misses are three shift paths from
 ``u_credit.bank_count[12]`` into entry ``SI`` pins. The closure ECO repairs
 both in its own timing.
+
+Closure ECO on ``route-2`` (``eco-2``)
+--------------------------------------
+
+``flow/scripts/eco.tcl`` ran once more on ``route-2``'s routed database, on
+4 threads beside other runs, with every signal wire removed and the guides
+kept. Its repair on extracted parasitics reached its margin:
+
+.. code-block:: text
+
+   routed, extracted
+     slow: worst setup -18.6 ps, total negative setup -92.9 ps, worst hold 9.4 ps
+     fast: worst setup 200.1 ps, total negative setup 0.0 ps, worst hold -10.2 ps
+     slew misses 68, capacitance misses 0
+   cells: added 160 resized 47 moved 0 removed 0; nets whose pins changed or moved: 444
+   repair_timing final: WNS 45.071 ps, 49 instances resized (45 by Vt)
+
+The full reroute took 36 minutes for its first pass (20,419 violations) and
+ended with 6. The stage then stopped in its placement check:
+
+.. code-block:: text
+
+   u_commit.head\[47\]$_SDFFE_PP0N_ (SDFHx2_ASAP7_75t_L) overlaps _083619_ (NAND2x1_ASAP7_75t_R)
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The stage locked every routed cell before the repair, so that detailed
+placement would move only new cells. A flop that repair sized up kept its
+place, locked, over its neighbour. The cells are now locked after the repair,
+and only those no wider than before, so the ones that grew are legalised with
+the new ones. The same repair and legalisation, with fill and the placement
+check but without routing, then passed on the same database.

@@ -298,3 +298,12 @@ typical-only view and are estimates.
      - n/a
      - 9,457
      - ``closure.rst``, ``signoff.csv``
+   * - ``eco-2``
+     - closure ECO on ``route-2`` through detailed route, stopped in its placement check
+     - -18.6 before repair, +45.1 after (repair's own timing)
+     - -92.9 before repair
+     - -10.2 (FF) before repair
+     - n/a
+     - 6 after routing
+     - n/a
+     - ``closure.rst``
