@@ -55,15 +55,17 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/stq.toml --only lock,design,bench,coverage,mutants`, then synthesis and the flow through placement, the check that nothing is unconstrained and every constraint matches, `signoff run --early` on the placed database, and `scripts/check_floorplan.tcl` with its bad inputs. In a clean clone it took 31.8 minutes on a machine shared with sign-off runs, 15.5 of them in timing-driven global placement, which the flow and CI now share. That is over the 20 minutes aimed at.
+It runs `signoff run signoff/stq.toml --only lock,design,bench,coverage,mutants`, then synthesis and the flow through placement, the check that nothing is unconstrained and every constraint matches, `signoff run --early` on the placed database, and `scripts/check_floorplan.tcl` with its bad inputs. In a clean clone of commit `4042a45` it took 39.2 minutes on a machine shared with a full flow run and a closure ECO, 17.1 minutes of them in timing-driven global placement, which the flow and CI share. That is over the 20 minutes aimed at.
 
 Outside CI:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | rebuilds the design from synthesis to GDS, runs the whole `signoff run`, then `make checks` and `make check-cases-scripts` on the routed database |
+| `make signoff` | rebuilds the design from synthesis to GDS, then the late kit ECO on a copy of the routed database, runs the whole `signoff run` on both levels (`stq` beside the ECO build, then `stq_eco`), then `make checks`, `make check-cases-scripts` and `make check-eco`; every part runs even when one before it fails |
 | `make cts`, `make groute`, `make route`, `make eco`, `make final`, `make gds` | the stages after placement, each from the database of the stage before; `make eco` is the closure ECO on the extracted routed design |
-| `make views` | hand-off views: abstract LEF, SPEF and a Liberty model for each corner, with the GDS, netlist and SDC |
+| `make views` | hand-off views of both levels: GDS, abstract LEF, netlist, SPEF and a Liberty model for each corner, the SDC of each mode, and for `stq_eco` the changed-instance list |
+| `make check-views` | the views against the database and sign-off's port timing, on both levels, and `make check-views-cases` for its bad inputs |
+| `make late-kit`, `make late-eco`, `make check-eco` | the late kit's files, its ECO on the routed stock database, and the ECO's change check with its bad inputs |
 | `make checks` | the project's own checks (below) on `DB`, by default the routed database |
 | `make model`, `make model-case` | the Murphi models, and their two bad inputs |
 | `make picture` | the layout picture |
@@ -83,6 +85,7 @@ Each stage depends on a hash of its inputs' content, so a stage reruns only when
 | utilization of the L, the fixed outline, floorplan, pins and scan rules | `scripts/check_floorplan.tcl` | `floorplan_*.tcl` |
 | late kit ECO: no banned cell left, at most 6% of standard cells changed besides the swaps | `scripts/eco_changes.tcl` | `eco_changes_over.tcl`, `eco_changes_banned.tcl` |
 | every constraint matches and nothing is unconstrained | `flow/scripts/check_constraints.tcl` | `constraints_unmatched.sdc` |
+| hand-off views: abstract pins and obstructions against the database, the models' port slack against sign-off's (10% of the period, since the models carry no derates) | `scripts/check_views.py` | `views_pin_moved.py`, `views_arc_shifted.py` |
 
 Flat timing across a hierarchy does not apply: `stq` is one flat block with no hardened partition.
 
