@@ -5,15 +5,17 @@
 # Sign-off of the stock block and the ECO build run side by side (four and eight threads). Every part runs even
 # when one before it fails, and the target fails at the end if any part failed.
 
-SIGNOFF_RUN_THREADS := 4
+SIGNOFF_RUN_THREADS ?= 4
+# --record renews runs/signoff.csv after a change that moves the main figures
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-stq signoff-stq-eco signoff-stock-and-eco
 
 signoff-stq: $(FLOW_BUILD)/9_final.gds
-	signoff run signoff/stq.toml -j $(SIGNOFF_RUN_THREADS)
+	signoff run signoff/stq.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_RUN_THREADS)
 
 signoff-stq-eco: $(ECO_BUILD)/9_eco.gds $(ECO_BUILD)/changed_instances.txt
-	signoff run signoff/stq_eco.toml -j $(SIGNOFF_RUN_THREADS)
+	signoff run signoff/stq_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_RUN_THREADS)
 
 signoff:
 	@status=0; \
