@@ -1,8 +1,9 @@
 # Bad input for the clock check: one register clocked through eight extra buffers
 set block [ord::get_db_block]
+set found 0
 set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 foreach inst [$block getInsts] {
-    if {[string match {u_drain.dr_valid$*} [$inst getName]]} {
+    if {[string match {u_drain.u_out_queue.out_valid$*} [$inst getName]]} {
         set clock_pin [$inst findITerm CLK]
         set net [$clock_pin getNet]
         lassign [$inst getLocation] x y
@@ -17,5 +18,9 @@ foreach inst [$block getInsts] {
         }
         $clock_pin disconnect
         $clock_pin connect $net
+        incr found
     }
+}
+if {!$found} {
+    error "no flop matches the drain's valid register"
 }
