@@ -448,3 +448,139 @@ place, locked, over its neighbour. The cells are now locked after the repair,
 and only those no wider than before, so the ones that grew are legalised with
 the new ones. The same repair and legalisation, with fill and the placement
 check but without routing, then passed on the same database.
+
+Rebuild from a clean checkout (``rebuild-1``)
+---------------------------------------------
+
+``make signoff`` ran in a clean clone of commit ``7a5e6e6`` with an empty
+build folder, on 8 threads, beside other runs. Its closure ECO was stopped
+when ``eco-2`` showed the locking fault, and ``make signoff`` was started
+again after the fix (commit ``4aeefb5``), reusing every stage before the ECO,
+whose inputs had not changed. Sign-off of ``stq`` was then started by hand
+with ``--record`` (commit ``a4c9a3b``), beside the late kit ECO. This run has
+the new grid (M7 to M9 every 10.8 um), the clock pin buffers, and the layer
+RC fitted to ``route-2``, which no run had used before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Stage
+     - Time
+     - Result (SS unless named)
+   * - synthesis
+     - 360 s
+     - 58,415 standard cells, 10,075 flops, 163 clock gates
+   * - floorplan
+     - 3 s
+     - utilization of the L 50.8% with scan flops
+   * - placement (timing-driven)
+     - 1,094 s
+     - worst setup +70.2 ps on estimates
+   * - clock tree and setup repair
+     - 495 s
+     - 2,792 tree cells; worst setup -194.1 ps before repair, +36.4 ps after
+   * - hold repair
+     - 297 s
+     - 2,406 buffers; worst setup +16.8 ps, hold at FF +3.9 ps
+   * - global route and repair
+     - 865 s
+     - no overflow; worst setup -29.7 ps before repair, +19.1 ps after; hold at FF +9.7 ps
+   * - detailed route
+     - 3,476 s
+     - no violation
+   * - closure ECO
+     - 3,580 s
+     - see below
+   * - final, GDS
+     - 98 s
+     -
+
+The closure ECO read the routed design and its extraction, repaired it, and
+routed it again whole:
+
+.. code-block:: text
+
+   routed, extracted
+     slow: worst setup -35.2 ps, total negative setup -100.6 ps, worst hold 18.0 ps
+     fast: worst setup 145.1 ps, total negative setup 0.0 ps, worst hold -4.4 ps
+     slew misses 226, capacitance misses 0
+   cells: added 93 resized 65 moved 0 removed 0; nets whose pins changed or moved: 303
+   after the ECO, extracted
+     slow: worst setup -43.9 ps, total negative setup -43.9 ps, worst hold 17.9 ps
+     fast: worst setup 146.6 ps, total negative setup 0.0 ps, worst hold 6.5 ps
+     slew misses 48, capacitance misses 0
+
+The one setup miss after the ECO runs from ``scan_en`` to the scan enable of
+a store port's clock gate. The flow leaves ``scan_en`` free so that shift
+paths get hold repair, and sign-off holds it constant in both modes, so
+sign-off does not time this path. The 48 slew misses are the real result of
+the reroute: the repair had buffered the scan enable branches of the store
+ports' bank copies up to the 320 ps limit, and the new wires came out a
+little longer (328 ps at SS on one ``BUFx24`` driving 108 pins). Swapping
+each such driver to SLVT in place, on a copy of the database, cleared only
+one of 48, because the wire dominates. The ECO's ``repair_design`` now keeps
+a margin of 10% for the reroute, which has not yet been run.
+
+Sign-off of ``rebuild-1`` (``signoff-5``)
+-----------------------------------------
+
+The whole ``signoff run signoff/stq.toml --record`` on ``rebuild-1``'s final
+database took 44 minutes on 6 jobs, beside the late kit ECO. It ends SIGNOFF
+FAIL: 24 checks pass, slack and electrical are open, and IR drop failed only
+because its pending row no longer had anything under it (the row is now
+removed). With ``--record`` the record check wrote its figures and compared
+none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - ``signoff-4`` (``route-2``, no closure ECO)
+     - ``signoff-5`` (``rebuild-1``)
+   * - setup at SS
+     - -17.3 ps, 8 endpoints
+     - +25.2 ps
+   * - hold at FF
+     - -10.1 ps, 3 endpoints
+     - -0.6 ps, 3 endpoints
+   * - data slew
+     - 0.37 ns on 59 scan enable pins
+     - 0.338 ns on 48 scan enable pins at FF
+   * - clock pin slew at TT
+     - 38.5 ps
+     - 34.6 ps
+   * - clock latency, skew at SS
+     - 356 ps, 74 ps
+     - 313 ps, 77 ps
+   * - port skew at SS
+     - 44.0 ps (at most 58.8)
+     - 52.4 ps
+   * - power at TT, register files
+     - 73.5 mW, 53.6 mW
+     - 73.4 mW, 53.6 mW *(estimates)*
+   * - IR drop, VDD and VSS
+     - 4.35%, 4.68%
+     - 2.10%, 2.16% *(estimates)*
+   * - wire length
+     - 533,288 um
+     - 532,008 um
+
+The grid change took the drop to what ``ir-grid`` predicted. The clock pin
+buffers took 43 ps off the mean latency at SS. Setup now passes with
+25.2 ps to spare at SS, which is less than the 41 ps that the late kit costs
+(``latekit-cost``), so the late kit ECO must repair setup too. The port skew
+rose to 52.4 ps of the 58.8 allowed. The hold and slew misses are in
+``signoff/pending`` with their causes.
+
+The project's checks on the same database: scan shift passes on all 16
+chains, the four-state reset check passes on RTL and netlist, SLVT is 11.6%,
+and the clock check passes on the registers (skew 77.5 ps at SS) and the read
+clocks, but the write clocks arrive up to 2.8 ps before their window at SS
+and 2.2 ps at FF. The bad inputs of the scan checks, the reset check and the
+clock check named a register that the drain's output queue had renamed
+(``u_drain.dr_valid``), matched nothing and left the database as it was, so
+the chain cut passed the scan check. They now name
+``u_drain.u_out_queue.out_valid`` and stop with an error when nothing
+matches, and all five fail as they should on ``rebuild-1``.

@@ -307,3 +307,21 @@ typical-only view and are estimates.
      - 6 after routing
      - n/a
      - ``closure.rst``
+   * - ``rebuild-1``
+     - ``make signoff`` from a clean clone: synthesis to GDS with the closure ECO
+     - -43.9 after the ECO (flow-only path from ``scan_en``)
+     - -43.9
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 9,414 (47.9% utilization)
+     - ``closure.rst``
+   * - ``signoff-5``
+     - whole ``signoff run --record`` of ``rebuild-1``
+     - +25.2 (SS)
+     - 0
+     - -0.6 (FF), 3 endpoints
+     - 0
+     - 0 judged markers
+     - 9,414
+     - ``closure.rst``, ``signoff.csv``

@@ -3,16 +3,16 @@ stq,bench_drain_per_kcycle,1000
 stq,bench_load_latency_cycles,6
 stq,bench_search_per_kcycle,3000
 stq,bench_store_write_per_kcycle,2000
-stq,cell_area_um2,9536.62
+stq,cell_area_um2,9414.32
 stq,core_area_um2,23294.4
 stq,die_area_um2,23962.5
 stq,excepted_endpoints,320
 stq,exceptions,15
-stq,hold_slack_ns,-0.010087
+stq,hold_slack_ns,-0.000615
 stq,max_delays_ns,1.176
 stq,period_ns,1.176
-stq,power_mw,73.5369
-stq,setup_slack_ns,-0.01727
-stq,synth_cells,58103
+stq,power_mw,73.442
+stq,setup_slack_ns,0.025158
+stq,synth_cells,58415
 stq,timed_endpoints,42975
-stq,wire_length_um,533288
+stq,wire_length_um,532008
