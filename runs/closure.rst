@@ -575,7 +575,7 @@ rose to 52.4 ps of the 58.8 allowed. The hold and slew misses are in
 ``signoff/pending`` with their causes.
 
 The project's checks on the same database: scan shift passes on all 16
-chains, the four-state reset check passes on RTL and netlist, SLVT is 11.6%,
+chains, SLVT is 11.6%,
 and the clock check passes on the registers (skew 77.5 ps at SS) and the read
 clocks, but the write clocks arrive up to 2.8 ps before their window at SS
 and 2.2 ps at FF. The bad inputs of the scan checks, the reset check and the
@@ -584,3 +584,12 @@ clock check named a register that the drain's output queue had renamed
 the chain cut passed the scan check. They now name
 ``u_drain.u_out_queue.out_valid`` and stop with an error when nothing
 matches, and all five fail as they should on ``rebuild-1``.
+
+The four-state reset check passes on the RTL and fails on the netlist: the
+five AXI control outputs (``s_axi_awready``, ``s_axi_wready``,
+``s_axi_bvalid``, ``s_axi_arready``, ``s_axi_rvalid``) stay unknown in every
+one of the 32 checked cycles after reset. ``route-2``'s netlist fails it the
+same way, so the miss is older than this round. Sign-off's gate simulation,
+which runs the bench on the same netlist, passes. The cause (the cell models
+of the netlist check, or a real unknown in the AXI registers' reset) has not
+been found.

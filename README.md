@@ -4,50 +4,48 @@
 
 ![Routed stq](doc/img/stq_routed.png)
 
-The picture is the routed design (run `route-2`), drawn by `make picture`. The hatched corner at the top right is the notch, and the M8 and M9 supply mesh covers the rest.
+The picture is the routed design after the closure ECO (run `rebuild-1`), drawn by `make picture`. The hatched corner at the top right is the notch, and the M8 and M9 supply mesh covers the rest.
 
-The design is **not signed off**, and release 1.0 has not been made. The figures below come from the flow of commit `77e6191` through detailed routing (run `route-2`), whose final stage was run again by hand with the port-name fix of commit `8ca6438`, and from the runs recorded in `runs/` (`runs/closure.rst` for this round). The last whole `signoff run` (`signoff-4`, on `route-2` without the closure ECO) ends SIGNOFF FAIL on its record check alone, because power, wire length and the count of timed endpoints moved far from the figures recorded for the previous design: 25 checks pass, and slack, electrical and IR drop are open. The record was renewed with `--record` on the checks that carry those figures. What misses stands in `signoff/pending` with its figure. The RTL changed after the first freeze, with its reasons in the plan's section RTL freeze.
+The design is **not signed off**, and release 1.0 has not been made. The `stq` figures below come from `make signoff` in a clean clone with an empty build folder (run `rebuild-1`, flow of commit `4aeefb5`; the stages before the closure ECO ran at `7a5e6e6` with the same content) and from its whole sign-off (`signoff-5`, at `a4c9a3b` with `--record`). It ends SIGNOFF FAIL with 24 checks passed and two open, slack (hold at FF 0.6 ps short on 3 endpoints) and electrical (scan enable slew up to 18 ps over on 48 pins at FF); its IR drop check failed only on a pending row that no longer had anything under it, now removed. `stq_eco` figures come from the late kit ECO on that database (`late-eco-2`) and its sign-off (`signoff-eco-1`). The runs are recorded in `runs/` (`runs/closure.rst` for this round), and what misses stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 Both levels are held to the same locked limits. `stq` is the stock design, and `stq_eco` is the same design carried through the late kit's ECO.
 
-| Target (the specification's) | `stq` | Run | `stq_eco` |
+| Target (the specification's) | `stq` | Run | `stq_eco` (`signoff-eco-1`) |
 |---|---|---|---|
-| Core clock 850 MHz (1,176 ps) at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | setup WNS -17.3 ps on 8 of 21,038 endpoints (`u_commit.head` to `u_drain.read_tag`), extracted; shift mode +522 ps | `signoff-4` | not run |
-| Hold at SS and FF, 8 ps uncertainty, both modes | -10.1 ps at FF on 3 shift paths into entry `SI` pins; +9.6 ps at SS | `signoff-4` | not run |
-| AXI4-Lite clock 425 MHz, asynchronous | met; 245 crossings in listed schemes | `signoff-4` | not run |
-| Port budgets from the mean clock arrival | met; port registers within 44.0 ps of the mean at SS (at most 58.8) | `signoff-4` | not run |
-| Entries per bank 16 to 32, cells near 51,000 | 16 entries, 58,415 cells after synthesis (cells by unit in the plan) | `synth-e16c`, `unit-cells` | not run |
+| Core clock 850 MHz (1,176 ps) at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | setup WNS +25.2 ps at SS, extracted | `signoff-5` | STQ_ECO_SETUP |
+| Hold at SS and FF, 8 ps uncertainty, both modes | -0.6 ps at FF on 3 input port paths (`st0_req_addr[13]` into a bank copy of the tag) | `signoff-5` | STQ_ECO_HOLD |
+| AXI4-Lite clock 425 MHz, asynchronous | met; crossings in listed schemes | `signoff-5` | STQ_ECO_CROSS |
+| Port budgets from the mean clock arrival | met; port registers within 52.4 ps of the mean at SS (at most 58.8) | `signoff-5` | STQ_ECO_PORT |
+| Entries per bank 16 to 32, cells near 51,000 | 16 entries, 58,415 cells after synthesis (cells by unit in the plan) | `rebuild-1`, `unit-cells` | same netlist, 64,358 placed before the ECO |
 | Three searches, two store writes, one drain per cycle | 3000, 2000, 1000 per 1,000 cycles | bench `test=workload` | same RTL |
 | Load search to registered result at most 6 cycles | 6 cycles | bench `test=workload` | same RTL |
-| SLVT at most 35% of instances | 11.4% of the routed standard cells | `make checks` on `signoff-4`'s database | not run |
-| Outline fixed at RTL freeze, at most 23,963 um2 | 138.672 x 172.800 um, notch 46.2 x 69.1 um | `place-e16td` | not run |
-| Pins: loads west on M4, stores and drain south on M5, the rest north on M5; signals on M1 to M7 | held by `scripts/check_floorplan.tcl` | `place-e16td` | not run |
-| Full scan, 16 chains (15 on clk, 1 on aclk) | 10,067 scan flops; every chain shifts (665 to 667 flops, 85 on aclk) | `make checks` on `signoff-4`'s database | not run |
-| Static IR drop 3% per rail, 1.2 mW per macro, fed over the M9 straps | 4.35% on VDD, 4.68% on VSS, at the register files' supply pins; the rest of the die under 3% *(estimate)* | `signoff-4` | not run |
-| Slew, capacitance and clock slew | scan enable slew up to 0.37 ns on 59 pins (at most 0.32); clock pin slew 38.5 ps at TT (at most 60); no capacitance miss | `signoff-4` | not run |
-| DRC and LVS | no judged marker (24,413 markers in rules that stock blocks break too); LVS traced to cell pins | `signoff-4` | not run |
-| Power on the sustained workload | 73.5 mW at TT, 53.6 mW of it in the register files (117.0 and 94.8 mW before their clock gates) *(estimate)* | `signoff-4` | not run |
-| Late kit: no banned cell, at most 6% of standard cells changed | n/a | | not run |
-| Late kit capacitance (M1 to M7 +12%) on the stock design | setup -58.5 ps at SS with the late kit's extraction, against -17.3 ps: 41 ps | `latekit-cost` | |
+| SLVT at most 35% of instances | 11.6% of the routed standard cells | `make checks` on `rebuild-1` | STQ_ECO_SLVT |
+| Outline fixed at RTL freeze, at most 23,963 um2 | 138.672 x 172.800 um, notch 46.2 x 69.1 um | `rebuild-1` | frozen |
+| Pins: loads west on M4, stores and drain south on M5, the rest north on M5; signals on M1 to M7 | held by `scripts/check_floorplan.tcl` | `rebuild-1` | frozen |
+| Full scan, 16 chains (15 on clk, 1 on aclk) | 10,067 scan flops; every chain shifts (665 to 667 flops, 85 on aclk) | `make checks` on `rebuild-1` | not run |
+| Static IR drop 3% per rail, 1.2 mW per macro, fed over the M9 straps | 2.10% on VDD, 2.16% on VSS, worst at bank 3's drain macro *(estimate)* | `signoff-5` | STQ_ECO_IR |
+| Slew, capacitance and clock slew | scan enable slew up to 0.338 ns at FF on 48 pins (at most 0.32); clock pin slew 34.6 ps at TT (at most 60); no capacitance miss | `signoff-5` | STQ_ECO_ELEC |
+| DRC and LVS | no judged marker; LVS traced to cell pins | `signoff-5` | STQ_ECO_DRC |
+| Power on the sustained workload | 73.4 mW at TT, 53.6 mW of it in the register files *(estimate)* | `signoff-5` | STQ_ECO_POWER |
+| Late kit: no banned cell, at most 6% of standard cells changed | n/a | | STQ_ECO_CHANGES |
+| Late kit capacitance (M1 to M7 +12%) on the stock design | setup -58.5 ps at SS with the late kit's extraction against -17.3 ps, a cost of 41 ps, measured on `route-2`; against `signoff-5`'s +25.2 ps the stock design keeps too little for it | `latekit-cost`, `signoff-5` | |
 
 Figures that rest on the macro's typical-only timing view are estimates.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review tables (`doc/design_review.rst`, with the review of the register file clock gates), the protocol model check (`make model`), the RTL with its reference model and testbench (12 runs, coverage and mutants in CI), the constraints of both modes, the flow from synthesis to GDS, and the project's own checks. Sign-off passes function, gate simulation, equivalence with the synthesized netlist and with the RTL, structure, crossings, placement, macros, routing, grid, DRC, LVS, power, clocks (clock pin slew, port skew) and constraints (run `signoff-4`). The clock pin slew (113.6 to 38.5 ps at TT), the tie cell slew, the register file power (94.8 to 53.6 mW) and most of the setup misses (351 endpoints to 8) were closed at their causes in this round.
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review tables (`doc/design_review.rst`), the protocol model check (`make model`), the RTL with its reference model and testbench (12 runs, coverage and mutants in CI), the constraints of both modes, the flow from synthesis to GDS with its closure ECO, the late kit ECO, the hand-off views of both levels with their check, and the project's own checks. On `stq`, sign-off passes function, gate simulation, equivalence, structure, crossings, placement, macros, routing, grid, DRC, LVS, power, IR drop, clocks and constraints (`signoff-5`). In this round the IR drop (4.35% to 2.10%) was closed by halving the pitch of the M7 to M9 straps, setup (-17.3 to +25.2 ps) by the closure ECO, and the clock root's slew by a buffer at each clock pin (mean latency 356 to 313 ps).
 
 Open:
 
-- setup at SS, -17.3 ps on 8 endpoints, where the drain's read select passes a chain of buffers with fanouts of 28 to 72, and hold at FF, -10.1 ps on 3 shift paths; the closure ECO stage (`flow/scripts/eco.tcl`) repairs both on extracted parasitics with 45 ps of setup margin for the late kit, but its full route did not finish in this session, so `route-2` has not been through it;
-- slew on 59 scan enable pins of bank 0 (0.37 ns, at most 0.32), which the same ECO's repair clears in its own timing;
-- static IR drop of 4.35% on VDD and 4.68% on VSS, at the register files' supply pins, where one M5 pair feeds each macro; the grid over the macros is the next change to the power grid stage;
-- the project's clock check: at FF one register file write clock arrives 0.8 ps before its window (the rest of the check passes, and it now reads the same mean and skew as sign-off);
-- the flow's fitted layer RC (`flow/layer_rc.tcl`) has not yet been through a whole run, and the `clk` port's driver sees 185 ps of slew on the root net, which the tree's root should sit closer to;
-- `make signoff` has not been run as one command from a clean checkout in this round;
-- the late kit: its banned list (69 masters), layer RC and extraction rules (`scripts/late_kit.py`) and the change check (`scripts/eco_changes.tcl`) are in, and its cost on `route-2` is measured. The ECO stage (`flow/scripts/late_kit_eco.tcl`, `make late-eco`, `make check-eco`) ran once to the end on `route-2` (run `late-eco-1`, before any stock closure): 39 banned instances replaced, 0.36% of standard cells changed, and with the late kit's extraction setup +2.3 ps at SS and hold +7.2 ps at FF in `signoff run signoff/stq_eco.toml --only frozen,placement,timing`. Its equivalence, DRC, LVS, power, IR drop and goals were not run, `stq_eco` has no views, and `make signoff` does not build it yet;
-- the hand-off views were not checked against the design, and release 1.0 has not been made.
+- hold at FF, -0.6 ps on 3 input port paths, where the flow's port reference register differs from sign-off's at FF; and slew up to 0.338 ns on 48 scan enable pins, which the closure ECO's reroute pushed just over the limit after its repair. The ECO now keeps a 10% slew margin, not yet run;
+- the project's clock check: the register file write clocks arrive up to 2.8 ps before their window at SS (2.2 ps at FF);
+- the project's four-state reset check fails on `rebuild-1`'s netlist: the five AXI control outputs stay unknown for every checked cycle after reset, while the RTL passes it and sign-off's gate simulation passes; the cause has not been found;
+- the late kit's setup cost (41 ps, measured on `route-2`) exceeds the stock design's 25.2 ps of setup slack, so the late kit ECO has to repair setup too;
+- STQ_ECO_OPEN
+- release 1.0 has not been made.
 
 ## Use
 
