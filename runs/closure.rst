@@ -593,9 +593,9 @@ same way, so the miss is older than this round. Sign-off's gate simulation,
 which runs the bench on the same netlist, passes, and so does its
 equivalence check. A trace of the unknowns in a copy of the check's
 simulation found them entering through ``u_csr.state[2]`` and
-``u_csr.state[1]``, which synthesis keeps as flops without reset
-(``$_DFF_P_``) and whose next-state logic reads the address words
-``u_csr.aw_word`` and ``u_csr.ar_word``, which have no reset either. In the
+``u_csr.state[1]``, which synthesis maps as plain flops (``$_DFF_P_``) with
+the reset folded into their next-state logic, and that logic also reads the
+address words ``u_csr.aw_word`` and ``u_csr.ar_word``, which have no reset. In the
 RTL the state machine is reset and, idle without a request, does not look at
 those words. Whether the netlist's dependence is only the pessimism of
 four-state gate simulation or a real dependence of the state on unreset data
