@@ -600,3 +600,35 @@ RTL the state machine is reset and, idle without a request, does not look at
 those words. Whether the netlist's dependence is only the pessimism of
 four-state gate simulation or a real dependence of the state on unreset data
 has not been decided.
+
+Late kit ECO on ``rebuild-1`` (``late-eco-2``)
+----------------------------------------------
+
+``make late-eco`` ran on a copy of ``rebuild-1``'s final database, on 8
+threads beside ``signoff-5``, in 69 minutes, most of it the full reroute.
+
+.. code-block:: text
+
+   stock layout, late kit extraction
+     slow: worst setup -60.1 ps, total negative setup -118.8 ps, worst hold 16.1 ps
+     fast: worst setup 135.1 ps, total negative setup 0.0 ps, worst hold 4.4 ps
+     slew misses 86, capacitance misses 0
+   banned cells replaced: 39
+     AOI221x1_ASAP7_75t_R 20: AO22x1_ASAP7_75t_R + NOR2x1_ASAP7_75t_R
+     AOI221x1_ASAP7_75t_SL 18: AO22x1_ASAP7_75t_SL + NOR2x1_ASAP7_75t_SL
+     XNOR2x1_ASAP7_75t_SL 1: XNOR2x2_ASAP7_75t_SL
+   replacement check: 69 banned masters, 7992 input patterns, all equal: PASS
+   routing violations left: 0
+   after the ECO, late kit extraction
+     slow: worst setup -49.8 ps, total negative setup -78.9 ps, worst hold 21.7 ps
+     fast: worst setup 151.6 ps, total negative setup 0.0 ps, worst hold 6.2 ps
+     slew misses 8, capacitance misses 0
+   eco_changes: banned 0, changed 53 of 64358 standard cells (0.08%), limit 6.00%: PASS
+
+The worst path in the flow's own timing, before and after, is the flow-only
+path from ``scan_en`` that sign-off does not time. Behind it, after the
+reroute, two real paths miss at SS in the flow's timing:
+``u_commit.flush_seq`` into a drain macro's input (-11.5 ps) and
+``u_commit.head`` into ``u_drain.read_tag`` (-10.9 ps). The repair had
+reached its 15 ps margin on the stock routing, and the full reroute took more
+than that back, as in the closure ECO.
