@@ -632,3 +632,57 @@ reroute, two real paths miss at SS in the flow's timing:
 ``u_commit.head`` into ``u_drain.read_tag`` (-10.9 ps). The repair had
 reached its 15 ps margin on the stock routing, and the full reroute took more
 than that back, as in the closure ECO.
+
+Sign-off of the late kit ECO (``signoff-eco-1``) and the views
+--------------------------------------------------------------
+
+The whole ``signoff run signoff/stq_eco.toml --record`` on ``late-eco-2``
+took 33 minutes on 12 jobs. It ends SIGNOFF FAIL with 26 checks passed, and
+slack and electrical failed. Their rows were added to ``signoff/pending``
+during the run, after it had read the list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - ``signoff-5`` (``stq``)
+     - ``signoff-eco-1`` (``stq_eco``, late kit extraction)
+   * - setup at SS
+     - +25.2 ps
+     - -11.5 ps, 4 endpoints
+   * - hold
+     - -0.6 ps at FF, 3 endpoints
+     - +0.5 ps
+   * - data slew
+     - 0.338 ns on 48 pins at FF
+     - 0.3247 ns on 8 pins at FF
+   * - clock latency, skew at SS
+     - 313 ps, 77 ps
+     - 323 ps, 83 ps
+   * - port skew at SS
+     - 52.4 ps
+     - 57.2 ps (at most 58.8)
+   * - IR drop, VDD and VSS
+     - 2.10%, 2.16%
+     - 2.10%, 2.16% *(estimates)*
+   * - power at TT
+     - 73.4 mW
+     - 74.0 mW *(estimate)*
+   * - changed cells
+     -
+     - 0.20% with the replacements (goal at most 6%); ``make check-eco``: 0.08% besides them, no banned cell
+
+The frozen checks against the stock database pass on ports, pins, pin
+order, outline, clock tree and placement. The worst setup path runs from
+``u_commit.flush_seq`` into a drain register file's write data, an estimate
+on the macro's typical-only view. The project's checks on the ECO database:
+scan shift passes on all 16 chains and SLVT is 11.7%. ``make check-eco``
+passes and its three bad inputs fail as they should.
+
+``make views`` wrote both levels' views (about 19 minutes each), and
+``make check-views`` passed on both: the abstract's 1,035 pins and its
+obstructions match the database, and the models' port slack lies within
+the tolerance of sign-off's at every corner (outputs within 17 ps, inputs
+from -104 to +75 ps at SS, the spread coming from the models' missing
+derates and input driver).

@@ -325,3 +325,21 @@ typical-only view and are estimates.
      - 0 judged markers
      - 9,414
      - ``closure.rst``, ``signoff.csv``
+   * - ``late-eco-2``
+     - late kit ECO on ``rebuild-1``, through its full reroute
+     - -49.8 after (flow-only path from ``scan_en``; -11.5 on real paths)
+     - -78.9
+     - +6.2 (FF)
+     - 0
+     - 0
+     - 9,419
+     - ``closure.rst``
+   * - ``signoff-eco-1``
+     - whole ``signoff run signoff/stq_eco.toml --record`` of ``late-eco-2``
+     - -11.5 (SS), 4 endpoints
+     - -29.1
+     - +0.5
+     - 0
+     - 0 judged markers
+     - 9,419
+     - ``closure.rst``, ``signoff.csv``

@@ -14,22 +14,22 @@ Both levels are held to the same locked limits. `stq` is the stock design, and `
 
 | Target (the specification's) | `stq` | Run | `stq_eco` (`signoff-eco-1`) |
 |---|---|---|---|
-| Core clock 850 MHz (1,176 ps) at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | setup WNS +25.2 ps at SS, extracted | `signoff-5` | STQ_ECO_SETUP |
-| Hold at SS and FF, 8 ps uncertainty, both modes | -0.6 ps at FF on 3 input port paths (`st0_req_addr[13]` into a bank copy of the tag) | `signoff-5` | STQ_ECO_HOLD |
-| AXI4-Lite clock 425 MHz, asynchronous | met; crossings in listed schemes | `signoff-5` | STQ_ECO_CROSS |
-| Port budgets from the mean clock arrival | met; port registers within 52.4 ps of the mean at SS (at most 58.8) | `signoff-5` | STQ_ECO_PORT |
+| Core clock 850 MHz (1,176 ps) at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | setup WNS +25.2 ps at SS, extracted | `signoff-5` | setup WNS -11.5 ps at SS on 4 endpoints (`u_commit.flush_seq` into a drain register file's write data, an estimate, and `u_commit.head` into `u_drain.read_tag`), late kit extraction |
+| Hold at SS and FF, 8 ps uncertainty, both modes | -0.6 ps at FF on 3 input port paths (`st0_req_addr[13]` into a bank copy of the tag) | `signoff-5` | met, +0.5 ps worst |
+| AXI4-Lite clock 425 MHz, asynchronous | met; crossings in listed schemes | `signoff-5` | met; 245 crossings in listed schemes |
+| Port budgets from the mean clock arrival | met; port registers within 52.4 ps of the mean at SS (at most 58.8) | `signoff-5` | met; 57.2 ps at SS (at most 58.8) |
 | Entries per bank 16 to 32, cells near 51,000 | 16 entries, 58,415 cells after synthesis (cells by unit in the plan) | `rebuild-1`, `unit-cells` | same netlist, 64,358 placed before the ECO |
 | Three searches, two store writes, one drain per cycle | 3000, 2000, 1000 per 1,000 cycles | bench `test=workload` | same RTL |
 | Load search to registered result at most 6 cycles | 6 cycles | bench `test=workload` | same RTL |
-| SLVT at most 35% of instances | 11.6% of the routed standard cells | `make checks` on `rebuild-1` | STQ_ECO_SLVT |
+| SLVT at most 35% of instances | 11.6% of the routed standard cells | `make checks` on `rebuild-1` | 11.7% (`make checks` on the ECO database) |
 | Outline fixed at RTL freeze, at most 23,963 um2 | 138.672 x 172.800 um, notch 46.2 x 69.1 um | `rebuild-1` | frozen |
 | Pins: loads west on M4, stores and drain south on M5, the rest north on M5; signals on M1 to M7 | held by `scripts/check_floorplan.tcl` | `rebuild-1` | frozen |
-| Full scan, 16 chains (15 on clk, 1 on aclk) | 10,067 scan flops; every chain shifts (665 to 667 flops, 85 on aclk) | `make checks` on `rebuild-1` | not run |
-| Static IR drop 3% per rail, 1.2 mW per macro, fed over the M9 straps | 2.10% on VDD, 2.16% on VSS, worst at bank 3's drain macro *(estimate)* | `signoff-5` | STQ_ECO_IR |
-| Slew, capacitance and clock slew | scan enable slew up to 0.338 ns at FF on 48 pins (at most 0.32); clock pin slew 34.6 ps at TT (at most 60); no capacitance miss | `signoff-5` | STQ_ECO_ELEC |
-| DRC and LVS | no judged marker; LVS traced to cell pins | `signoff-5` | STQ_ECO_DRC |
-| Power on the sustained workload | 73.4 mW at TT, 53.6 mW of it in the register files *(estimate)* | `signoff-5` | STQ_ECO_POWER |
-| Late kit: no banned cell, at most 6% of standard cells changed | n/a | | STQ_ECO_CHANGES |
+| Full scan, 16 chains (15 on clk, 1 on aclk) | 10,067 scan flops; every chain shifts (665 to 667 flops, 85 on aclk) | `make checks` on `rebuild-1` | every chain shifts (`make checks` on the ECO database) |
+| Static IR drop 3% per rail, 1.2 mW per macro, fed over the M9 straps | 2.10% on VDD, 2.16% on VSS, worst at bank 3's drain macro *(estimate)* | `signoff-5` | 2.10% on VDD, 2.16% on VSS *(estimate)* |
+| Slew, capacitance and clock slew | scan enable slew up to 0.338 ns at FF on 48 pins (at most 0.32); clock pin slew 34.6 ps at TT (at most 60); no capacitance miss | `signoff-5` | slew up to 0.3247 ns on 8 pins at FF (at most 0.32); clock pin slew 36.1 ps at TT; no capacitance miss |
+| DRC and LVS | no judged marker; LVS traced to cell pins | `signoff-5` | no judged marker; LVS traced to cell pins |
+| Power on the sustained workload | 73.4 mW at TT, 53.6 mW of it in the register files *(estimate)* | `signoff-5` | 74.0 mW at TT, 53.6 mW of it in the register files *(estimate)* |
+| Late kit: no banned cell, at most 6% of standard cells changed | n/a | | no banned cell (39 replaced); 53 of 64,358 standard cells changed besides the replacements, 0.08% (`make check-eco`); 0.20% with them (sign-off's goal) |
 | Late kit capacitance (M1 to M7 +12%) on the stock design | setup -58.5 ps at SS with the late kit's extraction against -17.3 ps, a cost of 41 ps, measured on `route-2`; against `signoff-5`'s +25.2 ps the stock design keeps too little for it | `latekit-cost`, `signoff-5` | |
 
 Figures that rest on the macro's typical-only timing view are estimates.
@@ -42,10 +42,11 @@ Open:
 
 - hold at FF, -0.6 ps on 3 input port paths, where the flow's port reference register differs from sign-off's at FF; and slew up to 0.338 ns on 48 scan enable pins, which the closure ECO's reroute pushed just over the limit after its repair. The ECO now keeps a 10% slew margin, not yet run;
 - the project's clock check: the register file write clocks arrive up to 2.8 ps before their window at SS (2.2 ps at FF);
-- the project's four-state reset check fails on `rebuild-1`'s netlist: the five AXI control outputs stay unknown for every checked cycle after reset, while the RTL passes it and sign-off's gate simulation passes; the cause has not been found;
+- the project's four-state reset check fails on the netlist (`rebuild-1`, and `route-2` before it): the five AXI control outputs stay unknown after reset, through the CSR state bits, which synthesis maps as plain flops with the reset folded into next-state logic that also reads the unreset address words. The RTL passes the check, and sign-off's gate simulation and equivalence pass; whether this is four-state pessimism or a real dependence has not been decided;
 - the late kit's setup cost (41 ps, measured on `route-2`) exceeds the stock design's 25.2 ps of setup slack, so the late kit ECO has to repair setup too;
-- STQ_ECO_OPEN
-- release 1.0 has not been made.
+- `stq_eco` (`signoff-eco-1`, whole run with `--record`) ends SIGNOFF FAIL with 26 checks passed. Setup at SS misses by 11.5 ps on 4 endpoints and slew by up to 4.7 ps on 8 pins, both taken back by the late kit ECO's full reroute after its repair. Their rows went into `signoff/pending` while the run was under way, after it had read the list, so it counts them as failures. Hold, the frozen checks (ports, pins, outline, clock tree, placement), crossings, IR drop, DRC and LVS pass;
+- `make signoff` ran in a clean clone, but not as one uninterrupted command: its closure ECO was stopped for a fault and the command restarted after the fix (stages before it reused by their content stamps), and the sign-offs of both levels were started by hand with `--record`, since the figures moved from the record;
+- release 1.0 has not been made, and `signoff run --release` was not run, since neither level passes.
 
 ## Use
 
