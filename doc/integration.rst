@@ -76,13 +76,13 @@ between them through its own synchronizers.
 =========  =================  ===============  ==================  ======  =======================
 Clock      Source             ``func``         ``shift``           Pin x   Insertion at SS
 =========  =================  ===============  ==================  ======  =======================
-``clk``    core clock         1,176 ps         10 ns               40.67   356 ps
-``aclk``   debug fabric       2,352 ps         10 ns               41.58   63 ps
+``clk``    core clock         1,176 ps         10 ns               40.67   313 ps (323 in stq_eco)
+``aclk``   debug fabric       2,352 ps         10 ns               41.58   78 ps
 =========  =================  ===============  ==================  ======  =======================
 
 The setup uncertainty is 35 ps on ``clk`` and 70 ps on ``aclk``, and the hold
 uncertainty 8 ps on both. On-chip variation is a 5% derate on cells and
-wires. The insertion delay (run ``signoff-4``) is the mean clock arrival at the
+wires. The insertion delay (run ``signoff-5``) is the mean clock arrival at the
 block's registers, measured from the pin. The chip must balance the registers that
 talk to ``stq`` to that arrival, because every port budget below counts from
 it.
@@ -202,7 +202,7 @@ Power
 -----
 
 The figures are from the testbench's sustained workload (``test=workload``)
-at TT and 850 MHz, in run ``signoff-4`` on the routed design ``route-2``. In
+at TT and 850 MHz, in run ``signoff-5`` on the routed design ``rebuild-1``. In
 it three loads go to three different banks in every
 cycle, two stores go to two different banks with free entries, and committed
 stores drain with ``dr_ready`` high.
@@ -210,7 +210,7 @@ stores drain with ``dr_ready`` high.
 ===============================  =====================================
 Figure                           Value
 ===============================  =====================================
-power of the block               73.5 mW (estimate)
+power of the block               73.4 mW (74.0 in ``stq_eco``, estimate)
 power of the 16 register files   53.6 mW (estimate)
 current on each supply net       105 mA at 0.7 V (estimate)
 ===============================  =====================================
@@ -231,9 +231,14 @@ block, with at most 6% of its standard cells added, removed, resized or moved
 besides the swaps of banned cells.
 
 On the stock design of run ``route-2`` the late kit's capacitance alone costs
-41 ps of setup slack at SS (run ``latekit-cost``). The ECO of ``stq_eco`` has
-not been run on a signed-off stock database yet, so it has no figures of its
-own.
+41 ps of setup slack at SS (run ``latekit-cost``). On the stock design of run
+``rebuild-1``, which has 25.2 ps of setup slack, the ECO (run ``late-eco-2``)
+replaced 39 banned instances and changed 53 more of 64,358 standard cells
+(0.08%). Its sign-off (``signoff-eco-1``) still misses setup at SS by
+11.5 ps on 4 endpoints and the slew limit by up to 4.7 ps on 8 pins, so
+``stq_eco`` is not signed off. Its ports, pins, outline, clock tree and
+unchanged cells are those of the stock block, and its clock insertion at SS
+is 323 ps against 313 ps.
 
 Hand-off views
 --------------
