@@ -45,6 +45,7 @@ Open:
 - the project's four-state reset check fails on the netlist (`rebuild-1`, and `route-2` before it): the five AXI control outputs stay unknown after reset, through the CSR state bits, which synthesis maps as plain flops with the reset folded into next-state logic that also reads the unreset address words. The RTL passes the check, and sign-off's gate simulation and equivalence pass; whether this is four-state pessimism or a real dependence has not been decided;
 - the late kit's setup cost (41 ps, measured on `route-2`) exceeds the stock design's 25.2 ps of setup slack, so the late kit ECO has to repair setup too;
 - `stq_eco` (`signoff-eco-1`, whole run with `--record`) ends SIGNOFF FAIL with 26 checks passed. Setup at SS misses by 11.5 ps on 4 endpoints and slew by up to 4.7 ps on 8 pins, both taken back by the late kit ECO's full reroute after its repair. Their rows went into `signoff/pending` while the run was under way, after it had read the list, so it counts them as failures. Hold, the frozen checks (ports, pins, outline, clock tree, placement), crossings, IR drop, DRC and LVS pass;
+- sign-off's mutant runs pass their bars (28 of 30 and 18 of 20 caught, `signoff-5`), but four mutants survive and have no better test yet: the age bit written from `older_than_new` inverted (`rtl/stq_bank.sv` line 175), `u_csr.read_value[18]` stuck at 0, `u_csr.issue` stuck at 1 in the crossing's write data, and `!ring_empty` stuck at 1 in a result queue's head load;
 - `make signoff` ran in a clean clone, but not as one uninterrupted command: its closure ECO was stopped for a fault and the command restarted after the fix (stages before it reused by their content stamps), and the sign-offs of both levels were started by hand with `--record`, since the figures moved from the record;
 - release 1.0 has not been made, and `signoff run --release` was not run, since neither level passes.
 
