@@ -55,7 +55,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/stq.toml --only lock,design,bench,coverage,mutants`, then synthesis and the flow through placement, the check that nothing is unconstrained and every constraint matches, `signoff run --early` on the placed database, and `scripts/check_floorplan.tcl` with its bad inputs. In a clean clone of commit `4042a45` it took 39.2 minutes on a machine shared with a full flow run and a closure ECO, 17.1 minutes of them in timing-driven global placement, which the flow and CI share. That is over the 20 minutes aimed at.
+It runs `signoff run signoff/stq.toml --only lock,design,bench,coverage,mutants`, then synthesis and the flow through placement, the check that nothing is unconstrained and every constraint matches, `signoff run --early` on the placed database, and `scripts/check_floorplan.tcl` with its bad inputs. In a clean clone of commit `dc20b98` it took 33.8 minutes on a machine shared with sign-off and view runs, 15.6 minutes of them in timing-driven global placement, which the flow and CI share. That is over the 20 minutes aimed at.
 
 Outside CI:
 
