@@ -13,16 +13,6 @@ foreach lib [corner_libraries FF] {
     read_liberty -corner fast $lib
 }
 read_db $build/8_route.odb
-set ::clock_tree_built 1
-foreach sdc $flow_sdc_files {
-    read_sdc $sdc
-}
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-source flow/layer_rc.tcl
-set_dont_use $dont_use_cells
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_routing_layers -clock $clock_min_routing_layer-$max_routing_layer
 
 # Extraction
 # The kit has one set of extraction rules, which sign-off reads for every corner.
@@ -31,6 +21,23 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/8_route.spef
 read_spef -corner slow $build/8_route.spef
 read_spef -corner fast $build/8_route.spef
+
+# Constraints
+# The port budgets' reference register is picked from the extracted arrivals, as sign-off picks it. Picked
+# before extraction, it arrived 8.9 ps after the mean at FF, and input hold repaired to 8 ps read -0.6 ps at
+# sign-off (run signoff-5). The SPEF is read again after the SDC, whose output loads it would otherwise miss.
+set ::clock_tree_built 1
+foreach sdc $flow_sdc_files {
+    read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+read_spef -corner slow $build/8_route.spef
+read_spef -corner fast $build/8_route.spef
+source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/layer_rc.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_routing_layers -clock $clock_min_routing_layer-$max_routing_layer
 
 proc write_timing {report title} {
     puts $report $title
@@ -52,8 +59,61 @@ write_timing $report "routed, extracted"
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/eco_setup_before.txt
 report_checks -path_delay min -group_path_count 5 -corner fast -digits 1 > $reports/eco_hold_before.txt
 
-# What the routed design holds, to find what the repair changes
+# Register file write clocks
+# The plan holds each write clock within a tenth of the registers' mean arrival. Aimed at the mean on placement
+# estimates, the extracted write clocks arrived from 279.1 ps at SS against a window from 281.9 ps (run
+# rebuild-1). A write clock that arrives less than 5 ps inside its window at either corner has its buffer moved
+# to a slower Vt, which keeps the footprint, and then to smaller sizes, as long as the slew at the macro pin
+# stays within 60 ps at SS (the clock slew limit, which sign-off applies at TT). The reroute below moves the
+# clock wires, hence the 5 ps. Later write clocks give the write data more setup, and the hold repair below
+# mends the rest.
+set wclk_guard 5
+set wclk_slew_limit 60
+set wclk_earliest [dict create]
+foreach corner {slow fast} {
+    dict set wclk_earliest $corner [expr {0.9 * [mean_clock_arrival clk $corner] + $wclk_guard}]
+}
+proc wclk_short {pin} {
+    set arrivals [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk]
+    set short -1e9
+    dict for {corner earliest} $::wclk_earliest {
+        set short [expr {max($short, $earliest - [sta::time_sta_ui [dict get $arrivals $corner]])}]
+    }
+    return $short
+}
+proc buffer_steps {master} {
+    if {![regexp {^BUFx8_ASAP7_75t_(SL|L|R)$} $master -> flavour]} {
+        error "write clock buffer $master is not a BUFx8"
+    }
+    set steps [lmap next [lrange {SL L R} [expr {[lsearch {SL L R} $flavour] + 1}] end] {string cat BUFx8_ASAP7_75t_ $next}]
+    return [concat $steps {BUFx6f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx4_ASAP7_75t_R}]
+}
 set block [ord::get_db_block]
+set wclk_swaps 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} continue
+    set buffer [[[[$inst findITerm wclk] getNet] getFirstOutput] getInst]
+    set pin [get_pins [$inst getName]/wclk]
+    foreach master [buffer_steps [[$buffer getMaster] getName]] {
+        if {[wclk_short $pin] <= 0} break
+        set previous [$buffer getMaster]
+        set slower [[ord::get_db] findMaster $master]
+        if {$slower eq "NULL"} {
+            error "no master $master for [$buffer getName]"
+        }
+        $buffer swapMaster $slower
+        if {[get_property $pin slew_max] > $wclk_slew_limit} {
+            $buffer swapMaster $previous
+            break
+        }
+        incr wclk_swaps
+    }
+    puts $report [format "  %s/wclk: %.1f ps short of its window and guard, slew %.1f ps, %s" [$inst getName] \
+        [wclk_short $pin] [get_property $pin slew_max] [[$buffer getMaster] getName]]
+}
+puts $report "write clock buffers moved to a slower Vt or a smaller size: $wclk_swaps"
+
+# What the routed design holds, to find what the repair changes
 proc instance_state {} {
     set state [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -73,9 +133,9 @@ proc net_pins {} {
 
 # Repair
 # Setup keeps room for the late kit's capacitance, which cost 41 ps of setup slack at SS on route-2 (run
-# latekit-cost), and hold keeps a few ps for a top level's flat timing.
+# latekit-cost). Hold keeps a few ps for a top level's flat timing and for the reroute below.
 set eco_setup_margin 45
-set eco_hold_margin 8
+set eco_hold_margin 12
 # Fill comes out first, so that new and resized cells find room.
 remove_fillers
 set before [instance_state]

@@ -179,15 +179,6 @@ if {[info exists ::env(ECO_CHECK_ONLY)]} {
 # Stock design at the late kit
 set block [ord::get_db_block]
 set db [ord::get_db]
-set ::clock_tree_built 1
-foreach sdc $flow_sdc_files {
-    read_sdc $sdc
-}
-set_propagated_clock [all_clocks]
-source $late_kit/layer_rc.tcl
-set_dont_use [concat $dont_use_cells [dict keys $banned]]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_routing_layers -clock $clock_min_routing_layer-$max_routing_layer
 
 # Extraction with the late kit's rules
 define_process_corner -ext_model_index 0 X
@@ -195,6 +186,21 @@ extract_parasitics -ext_model_file $late_kit/rcx_patterns.rules
 write_spef $eco/9_stock.spef
 read_spef -corner slow $eco/9_stock.spef
 read_spef -corner fast $eco/9_stock.spef
+
+# Constraints
+# The port budgets' reference register is picked from the extracted arrivals, as sign-off picks it, and the SPEF
+# is read again for the SDC's output loads.
+set ::clock_tree_built 1
+foreach sdc $flow_sdc_files {
+    read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+read_spef -corner slow $eco/9_stock.spef
+read_spef -corner fast $eco/9_stock.spef
+source $late_kit/layer_rc.tcl
+set_dont_use [concat $dont_use_cells [dict keys $banned]]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_routing_layers -clock $clock_min_routing_layer-$max_routing_layer
 
 proc write_timing {report title} {
     puts $report $title
@@ -314,12 +320,14 @@ write_timing $report "after the replacements, their new nets without parasitics"
 
 # Repair at the late kit
 # Setup repair changes a stock cell's Vt, which keeps its footprint, and otherwise adds cells: it sizes nothing
-# up and takes no buffer out, so that no stock cell has to move or go. Setup keeps a little room for the
-# difference between the repair's estimates and extraction, and hold keeps a few ps for a top level's flat
-# timing. Hold repair is capped, because it can go on adding buffers at endpoints that it cannot mend.
-set setup_margin 15
-set hold_margin 8
-repair_design
+# up and takes no buffer out, so that no stock cell has to move or go. Hold repair is capped, because it can go
+# on adding buffers at endpoints that it cannot mend.
+# The whole design is routed again below. With a setup margin of 15 ps and slew repaired to the limit, the
+# reroute took 26 ps of setup back and left 8 pins over the slew limit (run signoff-eco-1), so the margins
+# are those of the closure ECO.
+set setup_margin 45
+set hold_margin 12
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap,swap,buffer,clone,split"
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose} message]} {
     if {![string match "*RSZ-0060*" $message]} {
