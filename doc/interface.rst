@@ -24,9 +24,10 @@ output through logic.
 
 Once an output valid (``ldN_rsp_valid``, ``stN_rsp_valid``, ``dr_valid``,
 ``s_axi_bvalid``, ``s_axi_rvalid``) is 1, it and its payload hold until the
-transfer. A reset of the domain is the only exception. The queue acts on a
-request only at its transfer, so the core may withdraw a request that has not
-been taken.
+transfer. A reset of the domain is the only exception. While the valid of a
+load, store or drain port is 0, its payload keeps showing the last result,
+except in a reset of the core domain. The queue acts on a request only at its transfer, so the core
+may withdraw a request that has not been taken.
 
 Addresses are physical doubleword addresses. Bits 47:5 form the 43-bit tag and
 bits 4:3 choose the bank. Mask bit *i* stands for byte *i*, which is data bits

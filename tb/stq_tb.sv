@@ -474,9 +474,44 @@ module stq_tb;
     disp_return = 8'(d_return);
   endtask
 
+  // Payloads of the last sample. Outside a core reset the head of each output queue is loaded only
+  // with a new result, so an idle port keeps showing its last one.
+  logic [76:0] ld_payload_1[LOAD_PORTS];
+  logic [11:0] st_payload_1[STORE_PORTS];
+  logic [117:0] dr_payload_1;
+
+  // model.active still holds the previous edge here
+  function automatic void check_idle_payload();
+    bit judge;
+    logic [76:0] ld_payload;
+    logic [11:0] st_payload;
+    logic [117:0] dr_payload;
+    judge = model.started && !model.active;
+    for (int p = 0; p < LOAD_PORTS; p++) begin
+      ld_payload = {ld_rsp_seq[p], ld_rsp_status[p], ld_rsp_data[p], ld_rsp_perr[p]};
+      if (judge && !ld_rsp_valid[p] && ld_payload !== ld_payload_1[p])
+        fail($sformatf("ld%0d_rsp payload changed from %h to %h while ld%0d_rsp_valid is 0", p, ld_payload_1[p],
+                       ld_payload, p));
+      ld_payload_1[p] = ld_payload;
+    end
+    for (int p = 0; p < STORE_PORTS; p++) begin
+      st_payload = {st_rsp_seq[p], st_rsp_status[p]};
+      if (judge && !st_rsp_valid[p] && st_payload !== st_payload_1[p])
+        fail($sformatf("st%0d_rsp payload changed from %h to %h while st%0d_rsp_valid is 0", p, st_payload_1[p],
+                       st_payload, p));
+      st_payload_1[p] = st_payload;
+    end
+    dr_payload = {dr_addr, dr_mask, dr_data, dr_perr};
+    if (judge && !dr_valid && dr_payload !== dr_payload_1)
+      fail($sformatf("drain payload changed from %h to %h while dr_valid is 0", dr_payload_1, dr_payload));
+    dr_payload_1 = dr_payload;
+  endfunction
+
   task automatic sample_core_domain();
     bit ld_pop[LOAD_PORTS];
     bit st_pop[STORE_PORTS];
+
+    check_idle_payload();
 
     // outputs of this cycle against the model
     for (int p = 0; p < LOAD_PORTS; p++) begin
@@ -1935,6 +1970,30 @@ module stq_tb;
       fail("the oldest store never waited for a split credit behind younger stores");
   endtask
 
+  // Seqs of the stores that each bank holds at address {43'h4_1000, bank}, for the age sweeps
+  logic [9:0] age_held[BANKS][$];
+
+  // A load just after each held store's seq must forward exactly that store, the youngest older
+  // one. Three loads a cycle, each to another bank.
+  task automatic age_sweep(string why);
+    int bank[$];
+    logic [9:0] seq[$];
+    longint taken[$];
+    for (int i = 0; i < age_held[0].size(); i++)
+      for (int b = 0; b < BANKS; b++) begin
+        bank.push_back(b);
+        seq.push_back(age_held[b][i]);
+      end
+    foreach (bank[k]) begin
+      taken.push_back(put_load(k % LOAD_PORTS, {43'h4_1000, 2'(bank[k])}, 8'hFF, seq[k] + 10'd1));
+      if (k % LOAD_PORTS == LOAD_PORTS - 1 || k == bank.size() - 1)
+        next();
+    end
+    foreach (taken[k])
+      expect_load(k % LOAD_PORTS, taken[k], LD_FWD, {32'(bank[k]), 22'd0, seq[k]},
+                  $sformatf("%s: store of seq %0d in bank %0d", why, seq[k], bank[k]));
+  endtask
+
   // Visibility of stores to loads, edge by edge
   task automatic test_visibility();
     logic [44:0] a;
@@ -2083,58 +2142,50 @@ module stq_tb;
     next();
     settle("store arbitration");
 
-    // Every bank full of stores to one address, written in entry order with their seqs in a random
-    // order. A load between each pair of seqs must pick the youngest older store, which checks
-    // every pair of entries in the age matrix.
+    // Every bank fills with stores to one address, written in entry order with their seqs in a
+    // random order. After each write a sweep checks every pair of held entries in the age matrix.
     begin
       int order[BANKS][];
-      longint taken[BANKS][];
       for (int b = 0; b < BANKS; b++) begin
         order[b] = new[ENTRIES];
-        taken[b] = new[ENTRIES];
         for (int k = 0; k < ENTRIES; k++)
           order[b][k] = k;
         order[b].shuffle();
+        age_held[b].delete();
       end
       for (int k = 0; k < ENTRIES; k++) begin
         for (int pair = 0; pair < 2; pair++) begin
           d_take = 2;
           for (int p = 0; p < STORE_PORTS; p++) begin
             int b;
+            logic [9:0] s;
             b = 2 * pair + p;
-            void'(put_store(p, {43'h4_1000, 2'(b)}, 8'hFF, {32'(b), 32'(order[b][k])},
-                            10'(600 + 2 * order[b][k])));
+            s = 10'(600 + 2 * order[b][k]);
+            void'(put_store(p, {43'h4_1000, 2'(b)}, 8'hFF, {32'(b), 22'd0, s}, s));
+            age_held[b].push_back(s);
           end
           next();
         end
+        age_sweep($sformatf("%0d stores written in entry order", k + 1));
       end
-      idle(3);
-      for (int m = 0; m < ENTRIES; m++) begin
-        for (int b = 0; b < BANKS; b++) begin
-          taken[b][m] = put_load(b % LOAD_PORTS, {43'h4_1000, 2'(b)}, 8'hFF, 10'(600 + 2 * m + 1));
-          if (b % LOAD_PORTS == LOAD_PORTS - 1 || b == BANKS - 1)
-            next();
-        end
-      end
-      for (int m = 0; m < ENTRIES; m++)
-        for (int b = 0; b < BANKS; b++)
-          expect_load(b % LOAD_PORTS, taken[b][m], LD_FWD, {32'(b), 32'(m)},
-                      $sformatf("youngest of %0d older stores in bank %0d", m + 1, b));
-
       put_flush(10'd600);
       next();
       settle("age matrix, entries in order");
 
       // Older stores presented late. Each bank holds stores whose seqs fall with the entry index.
       // Step k frees entry k, the youngest, and writes there a store older than all the others,
-      // so that its age bits are set against every younger entry above it. A load then has to
-      // find entry k+1 the youngest.
+      // so that its age bits are set against every younger entry above it.
+      for (int b = 0; b < BANKS; b++)
+        age_held[b].delete();
       for (int k = 0; k < ENTRIES; k++) begin
         for (int pair = 0; pair < 2; pair++) begin
           d_take = 2;
-          for (int p = 0; p < STORE_PORTS; p++)
-            void'(put_store(p, {43'h4_1000, 2'(2 * pair + p)}, 8'hFF, {32'(2 * pair + p), 32'(700 - 2 * k)},
-                            10'(700 - 2 * k)));
+          for (int p = 0; p < STORE_PORTS; p++) begin
+            int b;
+            b = 2 * pair + p;
+            void'(put_store(p, {43'h4_1000, 2'(b)}, 8'hFF, {32'(b), 32'(700 - 2 * k)}, 10'(700 - 2 * k)));
+            age_held[b].push_back(10'(700 - 2 * k));
+          end
           next();
         end
       end
@@ -2143,24 +2194,19 @@ module stq_tb;
         put_flush(10'(700 - 2 * k));
         next();
         idle(6);
+        for (int b = 0; b < BANKS; b++)
+          age_held[b][k] = 10'(600 - 2 * k);
         for (int pair = 0; pair < 2; pair++) begin
           d_take = 2;
-          for (int p = 0; p < STORE_PORTS; p++)
-            void'(put_store(p, {43'h4_1000, 2'(2 * pair + p)}, 8'hFF, {32'(2 * pair + p), 32'(600 - 2 * k)},
-                            10'(600 - 2 * k)));
+          for (int p = 0; p < STORE_PORTS; p++) begin
+            int b;
+            b = 2 * pair + p;
+            void'(put_store(p, {43'h4_1000, 2'(b)}, 8'hFF, {32'(b), 32'(600 - 2 * k)}, 10'(600 - 2 * k)));
+          end
           next();
         end
-        for (int b = 0; b < BANKS; b++) begin
-          taken[b][k] = put_load(b % LOAD_PORTS, {43'h4_1000, 2'(b)}, 8'hFF, 10'(700 - 2 * (k + 1) + 1));
-          if (b % LOAD_PORTS == LOAD_PORTS - 1 || b == BANKS - 1)
-            next();
-        end
+        age_sweep($sformatf("entry %0d rewritten with an older store", k));
       end
-      for (int k = 0; k < ENTRIES - 1; k++)
-        for (int b = 0; b < BANKS; b++)
-          expect_load(b % LOAD_PORTS, taken[b][k], LD_FWD, {32'(b), 32'(700 - 2 * (k + 1))},
-                      $sformatf("entry %0d youngest in bank %0d above %0d older stores written late", k + 1, b,
-                                k + 1));
       put_flush(10'(600 - 2 * (ENTRIES - 2)));
       next();
       settle("age matrix, older stores late");
@@ -2430,6 +2476,39 @@ module stq_tb;
     expect_reg(REG_CREDITS, CREDITS);
     for (int k = 0; k < COUNTERS; k++)
       axi_read(REG_CNT_SEARCH + 12'(4 * k), data, resp);
+  endtask
+
+  // CNT_SEARCH up past 2^18 at three searches a cycle, which takes about 88,000 cycles. Only a
+  // counter sets bits 17:14 or 18 of a register read, so one read comes while bits 17:14 are all 1
+  // and one at the end.
+  task automatic test_search_count();
+    logic [31:0] data;
+    logic [1:0] resp;
+    int searches;
+    longint c;
+    c = 0;
+    fork
+      begin
+        while (c * LOAD_PORTS < (1 << 18) + 600) begin
+          for (int p = 0; p < LOAD_PORTS; p++)
+            void'(put_load(p, {43'h9_0000, 2'((c + p) % BANKS)}, 8'hFF, 10'(c)));
+          next();
+          c++;
+        end
+      end
+      begin
+        while (c * LOAD_PORTS < 'h3D000)
+          @(tick);
+        axi_read(REG_CNT_SEARCH, data, resp);
+        if (resp != RESP_OKAY || data[17:14] != 4'hF)
+          fail($sformatf("CNT_SEARCH read %h resp %0d, expected bits 17:14 set", data, resp));
+      end
+    join
+    idle(12);
+    searches = load_status_count[LD_MISS] + load_status_count[LD_FWD] + load_status_count[LD_REPLAY_PARTIAL];
+    if (searches < (1 << 18))
+      fail($sformatf("only %0d searches, short of bit 18 of CNT_SEARCH", searches));
+    expect_reg(REG_CNT_SEARCH, 32'(searches));
   endtask
 
   // Access on every core port in cycle R+3; the loads find the store taken with them
@@ -2841,7 +2920,7 @@ module stq_tb;
     @(tick);
     fork
       begin
-        #(period * 60000.0);
+        #(period * (test == "search_count" ? 120000.0 : 60000.0));
         $display("BENCH FAIL watchdog: test %s still running at cycle %0d", test, cycle);
         $finish;
       end
@@ -2867,6 +2946,10 @@ module stq_tb;
       "axi_reset": test_axi_reset();
       "wrap": test_wrap();
       "parity": test_parity();
+      "search_count": begin
+        start(test);
+        test_search_count();
+      end
       "stalled_load", "flush_retry", "split_credit": begin
         start(test);
         case (test)
