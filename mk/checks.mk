@@ -57,7 +57,7 @@ endef
 
 .PHONY: checks check-tools check-scan check-reset check-slvt check-clock check-cases-scripts
 
-checks: check-scan check-reset check-slvt check-clock
+checks: check-scan check-reset check-reset-proof check-slvt check-clock
 
 check-tools:
 	@for tool in $(CHECK_TOOLS); do \
@@ -112,6 +112,32 @@ $(CHECK_DIR)/reset.log: $(CHECK_DIR)/reset.sha256
 
 check-reset: $(CHECKS_BUILD)/rtl/reset.log $(CHECK_DIR)/reset.log
 	@for log in $^; do echo "$$log: $$(grep '^RESET' $$log)"; done
+
+# Reset proof on the synthesized netlist
+# The four-state check above reports the AXI handshake outputs as unknown, because a gate in their cone reads a
+# signal and its inverse. This proof shows that the outputs after reset do not depend on the initial flop values.
+# It runs with its bad input, in checks but not in ci.
+# FLOW_BUILD is set in flow.mk, which is read after this file, so the netlist path is spelled out.
+SYNTH_NETLIST ?= $(BUILD)/flow/1_synth.v
+PROOF_DIR := $(CHECKS_BUILD)/$(basename $(notdir $(SYNTH_NETLIST)))
+PROOF_SOURCES := scripts/reset_proof.py scripts/reset_proof.sv scripts/icg_model.sv model/fakeregfile_32x46.sv
+RESET_PROOF = PROOF_NETLIST=$(SYNTH_NETLIST) PROOF_CELLS=$(CHECKS_BUILD)/cells.v PROOF_DIR=$(1) \
+	timeout 900 python3 scripts/reset_proof.py
+
+.PHONY: check-reset-proof case-reset-proof-bvalid-toggle
+
+$(PROOF_DIR)/reset_proof.sha256: $(SYNTH_NETLIST) $(CHECKS_BUILD)/cells.v $(PROOF_SOURCES) check-tools FORCE
+	$(call check_stamp,)
+
+$(PROOF_DIR)/reset_proof.log: $(PROOF_DIR)/reset_proof.sha256
+	$(call run_check,RESET PROOF,$(call RESET_PROOF,$(@D)/reset_proof))
+
+check-reset-proof: $(PROOF_DIR)/reset_proof.log case-reset-proof-bvalid-toggle
+	@echo "$<: $$(grep '^RESET PROOF' $<)"
+
+case-reset-proof-bvalid-toggle: check-tools $(CHECKS_BUILD)/cells.v
+	$(call expect_failure,reset_proof_bvalid_toggle,^RESET PROOF FAIL: counterexample,PROOF_CASE=tests/cases/reset_proof_bvalid_toggle.py \
+		$(call RESET_PROOF,$(CASES_BUILD)/reset_proof_bvalid_toggle))
 
 # SLVT share
 $(CHECK_DIR)/slvt.sha256: $(DB) scripts/slvt_share.tcl check-tools FORCE

@@ -80,6 +80,7 @@ Each stage depends on a hash of its inputs' content, so a stage reruns only when
 |---|---|---|
 | scan shift through all 16 chains (Icarus, netlist of the database) | `scripts/write_netlist.tcl`, `scripts/scan_shift_tb.sv` | `scan_chain_cut.tcl`, `scan_enable_open.tcl` |
 | four-state reset: no control output unknown after reset, RTL and netlist | `scripts/reset_tb.sv` | `reset_valid_unreset.tcl` |
+| reset proof: the AXI handshake outputs after reset do not depend on the initial flop values, two-copy miter on the synthesized netlist (sby, PDR) | `scripts/reset_proof.py`, `scripts/reset_proof.sv` | `reset_proof_bvalid_toggle.py` |
 | SLVT share of instances, at most 35% | `scripts/slvt_share.tcl` | `slvt_everywhere.tcl` |
 | clock insertion and skew at SS and FF, and the register file clock windows, against the plan's tree targets | `scripts/clock_skew.tcl` | `clock_late_branch.tcl` |
 | utilization of the L, the fixed outline, floorplan, pins and scan rules | `scripts/check_floorplan.tcl` | `floorplan_*.tcl` |
@@ -94,6 +95,7 @@ Flat timing across a hierarchy does not apply: `stq` is one flat block with no h
 - `signoff`, the installed sign-off command. Only SIGNOFF PASS is signed off.
 - OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout (`$PYTHON_EXE` with the klayout module).
 - rumur, from Debian's packages, for `make model`, which installs it when missing.
+- SymbiYosys (`sby`) with `yosys-abc`, for the reset proof in `make checks`.
 
 ## Layout of the repository
 
