@@ -50,10 +50,19 @@ $(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/8_eco.sha256
 	$(call run_stage,8_eco,$(OPENROAD_STAGE) flow/scripts/eco.tcl)
 	@cat $(FLOW_REPORTS)/eco_timing.txt
 
-eco: $(FLOW_BUILD)/8_eco.odb
+# Second round on the rerouted design: slew and capacitance, routing only the nets that it changes
+$(FLOW_BUILD)/8_fix.sha256: $(FLOW_BUILD)/8_eco.odb flow/scripts/eco_slew.tcl flow/settings.tcl flow/layer_rc.tcl \
+	flow/sdc/stq_func.sdc flow/sdc/stq_scan.sdc FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/8_fix.odb: $(FLOW_BUILD)/8_fix.sha256
+	$(call run_stage,8_fix,$(OPENROAD_STAGE) flow/scripts/eco_slew.tcl)
+	@cat $(FLOW_REPORTS)/eco_slew_timing.txt
+
+eco: $(FLOW_BUILD)/8_fix.odb
 
 # Hand-off netlist, DEF and SDC
-$(FLOW_BUILD)/9_final.sha256: $(FLOW_BUILD)/8_eco.odb flow/scripts/final.tcl flow/settings.tcl FORCE
+$(FLOW_BUILD)/9_final.sha256: $(FLOW_BUILD)/8_fix.odb flow/scripts/final.tcl flow/settings.tcl FORCE
 	$(stamp)
 
 $(FLOW_BUILD)/9_final.odb: $(FLOW_BUILD)/9_final.sha256

@@ -431,6 +431,74 @@ if {![design_is_routed]} {
     error "nets left unrouted"
 }
 
+# Second round on the rerouted design
+# The repair above saw the stock wires, and the full reroute lengthens some of them (8 pins over the slew limit
+# in run signoff-eco-1). So slew and capacitance are repaired again on the new wires, and only the nets that
+# this round changes lose their wires and are routed again.
+extract_parasitics -ext_model_file $late_kit/rcx_patterns.rules
+write_spef $eco/9_eco_first.spef
+read_spef -corner slow $eco/9_eco_first.spef
+read_spef -corner fast $eco/9_eco_first.spef
+write_timing $report "after the first reroute, late kit extraction"
+remove_fillers
+set round_before [instance_state]
+set round_pins_before [net_pins]
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $round_before $name]} continue
+    if {[[$inst getMaster] getWidth] <= [[$db findMaster [lindex [dict get $round_before $name] 0]] getWidth]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+set round_nets {}
+dict for {name pins} [net_pins] {
+    if {![dict exists $round_pins_before $name] || [dict get $round_pins_before $name] ne $pins} {
+        lappend round_nets $name
+    }
+}
+set round_cells 0
+dict for {name state} [instance_state] {
+    if {[dict exists $round_before $name] && [dict get $round_before $name] eq $state} continue
+    incr round_cells
+    foreach term [[$block findInst $name] getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend round_nets [$net getName]
+        }
+    }
+}
+set round_nets [lsort -unique $round_nets]
+puts $report "second round: cells added or changed $round_cells, nets routed again [llength $round_nets]"
+foreach name $round_nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -congestion_report_file $reports/late_kit_second_congestion.rpt
+filler_placement $fill_cells
+global_connect
+detailed_route -output_drc $reports/late_kit_second_drc.rpt -droute_end_iter 64 -verbose 1
+set violations 0
+if {[file exists $reports/late_kit_second_drc.rpt]} {
+    set stream [open $reports/late_kit_second_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $stream]]
+    close $stream
+}
+puts $report "routing violations left after the second round: $violations"
+check_placement -verbose
+if {![design_is_routed]} {
+    error "nets left unrouted"
+}
+
 # Database, DEF, netlist and constraints
 write_db $eco/9_eco.odb
 write_def $eco/9_eco.def
