@@ -51,7 +51,7 @@ report_check_types -max_slew -max_capacitance -violators > $reports/eco_slew_bef
 # Repair
 # The first round repaired slew before its full reroute, on nets whose new wires it could not see, and one
 # 108-load net came out 8 ps over the limit at FF (run signoff-6). Here the wires are real, so only nets that
-# miss or come near the limit are buffered, and only their wires are routed again.
+# miss or come near the limit are buffered.
 proc instance_state {} {
     set state [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -120,11 +120,15 @@ dict for {name state} $after {
     }
 }
 set changed_nets [lsort -unique $changed_nets]
-puts $report "cells: $counts; nets routed again: [llength $changed_nets]"
-foreach name $changed_nets {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+puts $report "cells: $counts; nets whose pins changed or moved: [llength $changed_nets]"
+
+# With only the changed nets' wires removed, the router routed every net again over the old wires and stood at
+# 1.7 million violations after 60% of its first pass (run fix-0). So every signal wire goes and the guides stay,
+# as in the first round. The unchanged nets keep their guides and come out much as before.
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
 }
 global_route -end_incremental -congestion_report_file $reports/eco_slew_congestion.rpt
