@@ -59,10 +59,19 @@ $(FLOW_BUILD)/8_fix.odb: $(FLOW_BUILD)/8_fix.sha256
 	$(call run_stage,8_fix,$(OPENROAD_STAGE) flow/scripts/eco_slew.tcl)
 	@cat $(FLOW_REPORTS)/eco_slew_timing.txt
 
-eco: $(FLOW_BUILD)/8_fix.odb
+# Last round: setup by Vt swaps on the routed design, with no new placement or routing
+$(FLOW_BUILD)/8_vt.sha256: $(FLOW_BUILD)/8_fix.odb flow/scripts/eco_vt.tcl flow/settings.tcl \
+	flow/sdc/stq_func.sdc flow/sdc/stq_scan.sdc FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/8_vt.odb: $(FLOW_BUILD)/8_vt.sha256
+	$(call run_stage,8_vt,$(OPENROAD_STAGE) flow/scripts/eco_vt.tcl)
+	@cat $(FLOW_REPORTS)/eco_vt_timing.txt
+
+eco: $(FLOW_BUILD)/8_vt.odb
 
 # Hand-off netlist, DEF and SDC
-$(FLOW_BUILD)/9_final.sha256: $(FLOW_BUILD)/8_fix.odb flow/scripts/final.tcl flow/settings.tcl FORCE
+$(FLOW_BUILD)/9_final.sha256: $(FLOW_BUILD)/8_vt.odb flow/scripts/final.tcl flow/settings.tcl FORCE
 	$(stamp)
 
 $(FLOW_BUILD)/9_final.odb: $(FLOW_BUILD)/9_final.sha256

@@ -12,7 +12,7 @@ foreach lib [corner_libraries SS] {
 foreach lib [corner_libraries FF] {
     read_liberty -corner fast $lib
 }
-read_db $build/8_fix.odb
+read_db $build/8_vt.odb
 
 # Database and DEF
 # An inner net that carries a port's name would share it with the port in the netlist, so it is renamed.

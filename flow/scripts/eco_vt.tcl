@@ -1,0 +1,71 @@
+# stq closure ECO, last round: setup by Vt swaps on the routed design, which needs no new placement or routing
+source flow/settings.tcl
+set build $::env(FLOW_BUILD)
+set reports $::env(FLOW_REPORTS)
+set_thread_count $::env(FLOW_THREADS)
+
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+define_corners slow fast
+foreach lib [corner_libraries SS] {
+    read_liberty -corner slow $lib
+}
+foreach lib [corner_libraries FF] {
+    read_liberty -corner fast $lib
+}
+read_db $build/8_fix.odb
+
+# Extraction and constraints, in the order of the first round
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/8_fix.spef
+read_spef -corner slow $build/8_fix.spef
+read_spef -corner fast $build/8_fix.spef
+set ::clock_tree_built 1
+foreach sdc $flow_sdc_files {
+    read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+read_spef -corner slow $build/8_fix.spef
+read_spef -corner fast $build/8_fix.spef
+set_dont_use $dont_use_cells
+
+proc write_timing {report title} {
+    puts $report $title
+    foreach corner {slow fast} {
+        set setup [sta::worst_slack -corner $corner -max]
+        set hold [sta::worst_slack -corner $corner -min]
+        puts $report "  $corner: worst setup [format %.1f $setup] ps, worst hold [format %.1f $hold] ps"
+    }
+    puts $report "  slew misses [sta::max_slew_violation_count], capacitance misses\
+        [sta::max_capacitance_violation_count]"
+    flush $report
+}
+set report [open $reports/eco_vt_timing.txt w]
+write_timing $report "after the second round, extracted"
+report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/eco_vt_setup_before.txt
+
+# Vt swaps
+# Every full reroute after a repair took 20 to 27 ps of setup back (runs eco-3 and fix-1). A cell of another Vt
+# has the same footprint and pins, so the routed wires stay as they are and the extraction stays valid.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getWidth] [$inst getLocation] [$inst getOrient]]
+}
+repair_timing -setup -setup_margin 10 -sequence "vt_swap"
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        error "the Vt swaps added $name"
+    }
+    if {[dict get $before $name] ne [list [[$inst getMaster] getWidth] [$inst getLocation] [$inst getOrient]]} {
+        error "$name changed its footprint or place"
+    }
+}
+if {[llength [$block getInsts]] != [dict size $before]} {
+    error "the Vt swaps removed cells"
+}
+write_timing $report "after the Vt swaps, same wires"
+close $report
+report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/eco_vt_setup_after.txt
+write_db $build/8_vt.odb
