@@ -27,6 +27,8 @@ foreach sdc $flow_sdc_files {
 set_propagated_clock [all_clocks]
 read_spef -corner slow $build/8_fix.spef
 read_spef -corner fast $build/8_fix.spef
+source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/layer_rc.tcl
 set_dont_use $dont_use_cells
 
 proc write_timing {report title} {
