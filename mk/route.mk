@@ -59,8 +59,11 @@ $(FLOW_BUILD)/8_fix.odb: $(FLOW_BUILD)/8_fix.sha256
 	$(call run_stage,8_fix,$(OPENROAD_STAGE) flow/scripts/eco_slew.tcl)
 	@cat $(FLOW_REPORTS)/eco_slew_timing.txt
 
+# The second round writes its SPEF after its database.
+$(FLOW_BUILD)/8_fix.spef: $(FLOW_BUILD)/8_fix.odb ;
+
 # Last round: setup by Vt swaps on the routed design, with no new placement or routing
-$(FLOW_BUILD)/8_vt.sha256: $(FLOW_BUILD)/8_fix.odb flow/scripts/eco_vt.tcl flow/settings.tcl \
+$(FLOW_BUILD)/8_vt.sha256: $(FLOW_BUILD)/8_fix.odb $(FLOW_BUILD)/8_fix.spef flow/scripts/eco_vt.tcl flow/settings.tcl \
 	flow/sdc/stq_func.sdc flow/sdc/stq_scan.sdc FORCE
 	$(stamp)
 

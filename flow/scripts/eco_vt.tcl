@@ -14,10 +14,9 @@ foreach lib [corner_libraries FF] {
 }
 read_db $build/8_fix.odb
 
-# Extraction and constraints, in the order of the first round
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/8_fix.spef
+# Parasitics and constraints, in the order of the first round
+# The second round's SPEF is read, because extract_parasitics drops the router's patches from the database,
+# which is written again here (10 of them were missing from the GDS in run signoff-8).
 read_spef -corner slow $build/8_fix.spef
 read_spef -corner fast $build/8_fix.spef
 set ::clock_tree_built 1
