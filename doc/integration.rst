@@ -82,7 +82,7 @@ Clock      Source             ``func``         ``shift``           Pin x   Inser
 
 The setup uncertainty is 35 ps on ``clk`` and 70 ps on ``aclk``, and the hold
 uncertainty 8 ps on both. On-chip variation is a 5% derate on cells and
-wires. The insertion delay (run ``signoff-5``) is the mean clock arrival at the
+wires. The insertion delay (run ``signoff-9``) is the mean clock arrival at the
 block's registers, measured from the pin. The chip must balance the registers that
 talk to ``stq`` to that arrival, because every port budget below counts from
 it.
@@ -202,7 +202,7 @@ Power
 -----
 
 The figures are from the testbench's sustained workload (``test=workload``)
-at TT and 850 MHz, in run ``signoff-5`` on the routed design ``rebuild-1``. In
+at TT and 850 MHz, in run ``signoff-9`` on the routed design ``vt-3``. In
 it three loads go to three different banks in every
 cycle, two stores go to two different banks with free entries, and committed
 stores drain with ``dr_ready`` high.
@@ -210,7 +210,7 @@ stores drain with ``dr_ready`` high.
 ===============================  =====================================
 Figure                           Value
 ===============================  =====================================
-power of the block               73.4 mW (74.0 in ``stq_eco``, estimate)
+power of the block               73.5 mW (74.0 in ``stq_eco``, estimate)
 power of the 16 register files   53.6 mW (estimate)
 current on each supply net       105 mA at 0.7 V (estimate)
 ===============================  =====================================
@@ -231,14 +231,17 @@ block, with at most 6% of its standard cells added, removed, resized or moved
 besides the swaps of banned cells.
 
 On the stock design of run ``route-2`` the late kit's capacitance alone costs
-41 ps of setup slack at SS (run ``latekit-cost``). On the stock design of run
-``rebuild-1``, which has 25.2 ps of setup slack, the ECO (run ``late-eco-2``)
-replaced 39 banned instances and changed 53 more of 64,358 standard cells
-(0.08%). Its sign-off (``signoff-eco-1``) still misses setup at SS by
-11.5 ps on 4 endpoints and the slew limit by up to 4.7 ps on 8 pins, so
-``stq_eco`` is not signed off. Its ports, pins, outline, clock tree and
-unchanged cells are those of the stock block, and its clock insertion at SS
-is 323 ps against 313 ps.
+41 ps of setup slack at SS (run ``latekit-cost``), and 35.7 ps on that of run
+``eco-3`` in the flow's timing (run ``late-eco-3``). The signed-off stock
+design (``vt-3``, run ``signoff-9``) has 26.3 ps, so the ECO must repair
+setup. The last ECO run to the end was on the earlier stock design
+``rebuild-1`` (run ``late-eco-2``): it replaced 39 banned instances and
+changed 53 more of 64,358 standard cells (0.08%), and its sign-off
+(``signoff-eco-1``) missed setup at SS by 11.5 ps on 4 endpoints and the
+slew limit by up to 4.7 ps on 8 pins, so ``stq_eco`` is not signed off. The
+ECO has not yet been run to the end on ``vt-3``. Its ports, pins, outline,
+clock tree and unchanged cells are those of the stock block, and its clock
+insertion at SS was 323 ps against 313 ps.
 
 Hand-off views
 --------------

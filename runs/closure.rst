@@ -686,3 +686,358 @@ obstructions match the database, and the models' port slack lies within
 the tolerance of sign-off's at every corner (outputs within 17 ps, inputs
 from -104 to +75 ps at SS, the spread coming from the models' missing
 derates and input driver).
+
+Closure ECO with the port reference, margins and write clocks (``eco-3``)
+--------------------------------------------------------------------------
+
+``signoff-5`` and ``signoff-eco-1`` left three causes, each found in the
+flow's own scripts:
+
+* **Port reference.** The port budgets count from a reference register near
+  the mean clock arrival, which the SDC picks when it is read. The ECO read
+  the SDC before the SPEF, so the register was picked on arrivals without
+  wires. On ``rebuild-1``'s final database that pick
+  (``g_bank[3].u_bank.g_search[1].copy_tag[0]``) arrives 8.9 ps after the
+  FF mean, and the input hold path from ``st0_req_addr[13]`` read +6.5 ps
+  in the flow and -0.6 ps at sign-off. Read after the SPEF, the pick
+  (``u_commit.tail[41]``) arrives at the FF mean and the same path reads
+  +0.1 ps, as sign-off does. Both ECOs now read the SDC after the SPEF, and
+  the SPEF again after the SDC for its output loads.
+* **Margins.** Both ECOs repair before a full reroute. The closure ECO kept
+  a setup margin of 45 ps and reached +25.2 ps at sign-off; the late kit
+  ECO kept 15 ps and reached -11.5 ps. The late kit ECO now keeps 45 ps as
+  well, both keep 12 ps of hold, and both repair slew and capacitance with a
+  10% margin.
+* **Write clocks.** The write clocks of five macros arrived up to 2.8 ps
+  before their window. The ECO moves the ``clkbuf_macro`` buffer of every
+  write clock less than 5 ps inside its window to a slower Vt and then to
+  smaller sizes, as long as the slew at the macro pin stays within 60 ps at
+  SS.
+
+``make signoff`` ran again in the clean clone of ``rebuild-1`` at
+``78dd016``; the stages before the ECO were reused by their content stamps.
+The ECO took 4,091 s on 8 threads:
+
+.. code-block:: text
+
+   routed, extracted
+     slow: worst setup -35.2 ps, total negative setup -56.4 ps, worst hold 8.8 ps
+     fast: worst setup 154.3 ps, total negative setup 0.0 ps, worst hold -5.5 ps
+     slew misses 226, capacitance misses 0
+   write clock buffers moved to a slower Vt or a smaller size: 15
+   cells: added 769 resized 31 moved 0 removed 0; nets whose pins changed or moved: 1591
+   after the ECO, extracted
+     slow: worst setup 22.5 ps, total negative setup 0.0 ps, worst hold 25.4 ps
+     fast: worst setup 210.9 ps, total negative setup 0.0 ps, worst hold 8.9 ps
+     slew misses 18, capacitance misses 0
+
+The hold repair added 752 buffers, against 93 cells in ``rebuild-1``'s ECO,
+because the input hold paths are now timed against the right reference. The
+flow-only setup path from ``scan_en`` no longer misses.
+
+The write clock step has a fault. Its loop reads each write clock's arrival
+from the timer's stored paths, which are not updated after a swap, so every
+buffer that started short went down the whole list until the slew limit
+stopped it: the five early buffers are now ``BUFx6f_ASAP7_75t_R`` (slew 52.3
+to 53.4 ps at SS), and the report prints their arrivals from before the
+swaps. The result stands on the clock check of the final database below; the
+script has not been changed since, so that it rebuilds this database.
+
+Sign-off of ``eco-3`` (``signoff-6``)
+-------------------------------------
+
+The whole ``signoff run signoff/stq.toml --record`` took 56 minutes on 6
+jobs beside the late kit ECO. It ends SIGNOFF FAIL with 26 checks passed
+and one failed, electrical:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 1028 s
+           fail slew/func/FF: 18 pins over; worst _059343_/B 0.3283 ns (at most 0.32), _059337_/B 0.3283 ns (at most 0.32)
+   PASS  slack        39 of 39 items passed, 1036 s
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - ``signoff-5`` (``rebuild-1``)
+     - ``signoff-6`` (``eco-3``)
+   * - setup at SS
+     - +25.2 ps
+     - +22.5 ps
+   * - hold at FF
+     - -0.6 ps, 3 endpoints
+     - +8.9 ps
+   * - data slew at FF
+     - 0.338 ns on 48 scan enable pins
+     - 0.3283 ns on 18 pins of one net
+   * - clock pin slew at TT
+     - 34.6 ps
+     - 35.5 ps
+   * - clock latency, skew at SS
+     - 313 ps, 77 ps
+     - 312 ps, 76 ps
+   * - port skew at SS
+     - 52.4 ps
+     - 51.5 ps (at most 58.8)
+   * - power at TT
+     - 73.4 mW
+     - 73.5 mW *(estimate)*
+   * - IR drop, VSS
+     - 2.16%
+     - 2.16% *(estimate)*
+
+All 18 pins are ``AND3x1`` inputs on ``net7892``, which ``place7893``
+(``BUFx10_ASAP7_75t_SL``) drives to 107 loads about 28 um away. The first
+round had repaired slew on the stock wires and on none for the nets that it
+made, and the reroute gave this net 3% more slew than the limit. The
+function checks ran with the new testbench (below): 30 of 30 mutants and 19
+of 20 control mutants caught, coverage 99.6% of lines and 99.5% of branches,
+gate simulation passing.
+
+Second round on the rerouted design (``fix-0``, stopped, and ``fix-1``)
+-----------------------------------------------------------------------
+
+A new stage after the ECO (``flow/scripts/eco_slew.tcl``, database
+``8_fix.odb``) extracts the rerouted design, repairs slew and capacitance
+with a 10% margin on its real wires, and routes again. On ``eco-3`` it found
+4 nets and added 4 buffers.
+
+In ``fix-0`` only the wires of the nets that the repair had changed were
+removed. The router then routed every net again over the old wires:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.
+       Completing 30% with 1076669 violations.
+       Completing 60% with 1719056 violations.
+
+We stopped it there. As in the first round, the stage now removes every
+signal wire and keeps the global route's guides, so the unchanged nets are
+routed from the same guides as before. A second round with incremental
+routing was also written into the late kit ECO and taken out again before it
+ran, since a second full reroute there would have doubled its time.
+
+Mutant survivors and the reset check
+------------------------------------
+
+Sign-off's mutant runs had left four survivors. Each was applied by hand to
+a scratch copy of the RTL and run against the old and the new testbench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Mutant
+     - Why no run saw it
+     - New test
+   * - ``rtl/stq_bank.sv`` line 175, age bit written inverted
+     - the bit flips at every write to the bank, and the age test searched
+       only after an odd number of writes
+     - the age matrix is searched after every single write
+       (``test=visibility`` fails)
+   * - ``u_csr.read_value[18]`` stuck at 0
+     - no run counted past about 15,000 searches
+     - ``test=search_count`` takes ``CNT_SEARCH`` past 2^18 in about 87,600
+       cycles and reads bits 17:14 midway; an extra bench of both levels,
+       since gate simulation would repeat it eight times (7 s on the RTL)
+   * - ``!ring_empty`` stuck at 1 in a result queue's head load
+     - the head is reloaded only while the port's valid is 0
+     - every run checks that an idle load, store or drain port keeps its last
+       payload (now stated in the interface, section Conventions; every run
+       fails)
+   * - ``u_csr.issue`` stuck at 1 as the load enable of ``cross_wdata``
+     - it changes ``cross_wdata`` only while the core half does not read it
+     - none; sign-off's proof ran out of time, and the reasoning rests on the
+       synchronizers and the reset of both halves
+
+With the new testbench, sign-off's draw catches 30 of 30 and 19 of 20
+(``signoff-6``); the one survivor is the ``issue`` mutant above.
+
+The four-state reset check still fails on the netlist. Tracing the unknowns
+in its simulation found one gate at their source: ``u_csr.state[2]``'s next
+state goes through an ``OAI21x1`` whose inputs are the flop's ``QN`` and its
+inverse from an ``AOI21x1``, so ``x & x`` stays unknown where the real value
+is 0. Every one of the 141 gates in the outputs' fan-in gives exactly what
+its Liberty function gives for the same unknown inputs, so the cell models
+are not at fault; synthesis recoded ``state`` one-hot with the reset folded
+into the next-state logic. ``make checks`` now adds a proof
+(``scripts/reset_proof.py``): two copies of the five outputs' cone of
+``1_synth.v`` (457 cells, 45 flops) from free initial values, both clocks and
+both resets applied for eight ``aclk`` cycles, and every input shared and
+free afterwards. sby with PDR proves the outputs equal at every later step
+(49 s on ``rebuild-1``'s netlist, which ``eco-3`` shares), so the unknowns
+are four-state pessimism. With ``u_csr.s_axi_bvalid`` made to toggle from its
+own output it finds a counterexample at step 32, as it should. Synthesis
+with ``(* fsm_encoding = "none" *)`` on ``state`` gave a netlist that passes
+the four-state check, in a scratch copy only; the RTL is frozen and was not
+changed.
+
+``fix-1`` took 4,088 s on 8 threads, most of it in the router:
+
+.. code-block:: text
+
+   after the first round, extracted
+     slow: worst setup 22.5 ps, worst hold 25.4 ps
+     fast: worst setup 211.4 ps, worst hold 8.9 ps
+     slew misses 18, capacitance misses 0
+   cells: added 4 resized 0 moved 0; nets whose pins changed or moved: 8
+   after the second round, extracted
+     slow: worst setup -4.0 ps, worst hold 26.9 ps
+     fast: worst setup 184.9 ps, worst hold 8.7 ps
+     slew misses 0, capacitance misses 0
+
+The slew misses are gone, but the reroute from the same guides did not give
+the same wires: it took 26.5 ps of setup, as the first round's reroute took
+about 20. A full reroute after a repair therefore costs up to about 27 ps of
+setup and 8% of slew on long nets, whatever was repaired, and the repair
+before it needs that much margin or an incremental route that this router,
+as we run it, does not give.
+
+Sign-off of ``fix-1`` (``signoff-7``, stopped) and the project's checks
+-----------------------------------------------------------------------
+
+``signoff run signoff/stq.toml --record`` on ``fix-1`` was stopped once its
+timing groups had run, because setup missed:
+
+.. code-block:: text
+
+   PASS  electrical
+   FAIL  slack
+           fail setup/func/SS: -0.003952 ns (at least 0), u_commit.head[28]$_SDFFE_PP0N_/QN to u_drain.read_tag[24]$_DFF_P_/D; 1 of 21038 endpoints miss, by 0.003952 ns in all
+
+Placement, size, structure, design, grid, crossings, LVS, equivalence,
+parasitics, electrical and corners had passed by then. On the same database
+the project's clock check passes at both corners, the write clocks included,
+after ``eco-3``'s buffer swaps:
+
+.. code-block:: text
+
+   clk  SS wclk         16 pins: min  293.0 max  316.7 mean  303.7, window  281.7 to  344.3 ps PASS
+   clk  FF wclk         16 pins: min  186.0 max  203.3 mean  193.3, window  183.3 to  224.0 ps PASS
+
+SLVT is 11.5% of the standard cells.
+
+Last round: Vt swaps on the routed design (``vt-1``)
+----------------------------------------------------
+
+A cell of another Vt has the same footprint and pins, so a Vt swap leaves
+the wires and their extraction valid and needs no routing. The new stage
+``flow/scripts/eco_vt.tcl`` (database ``8_vt.odb``) runs ``repair_timing
+-setup`` with only the Vt swap move and a 10 ps margin on the extracted
+``fix-1``, and stops with an error if any cell is added, removed, moved or
+changes width. Its first start stopped at once, since the resizer had no
+wire RC (RSZ-0089).
+Its second start crashed inside ``repair_timing`` with only the Vt swap move
+(signal 11, after its first iteration line). The stage now swaps the cells
+of every path under 10 ps to SLVT by script, for up to five rounds, leaving
+flops, clock gates and macros as they are, so that the clock tree's loads do
+not change. The third start (``vt-2``) needed one round:
+
+.. code-block:: text
+
+   after the second round, extracted
+     slow: worst setup -4.0 ps, worst hold 26.9 ps
+     fast: worst setup 185.3 ps, worst hold 8.7 ps
+     slew misses 0, capacitance misses 0
+   round 1: 2 endpoints under 10 ps, 12 cells to SLVT
+   cells moved to SLVT: 12
+   after the Vt swaps, same wires
+     slow: worst setup 24.4 ps, worst hold 26.9 ps
+     fast: worst setup 193.8 ps, worst hold 8.7 ps
+     slew misses 0, capacitance misses 0
+
+``signoff run --record`` on ``vt-2`` (``signoff-8``, stopped) passed slack
+(39 of 39 items) and electrical (13 of 13) and failed LVS:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 516 s
+           fail gds/wires: 10 wires, vias or pins of the database are missing from the GDS: on M2 at 80.934 5.517 um, on M2 at 37.056 19.935 um, on M2 at 56.994 61.677 um, on M2 at 84.936 76.257 um, on M2 at 80.934 77.877 um and 5 more
+
+The ten places lie on scan flops (``SDFHx1_ASAP7_75t_L``) far from the 12
+swapped cells. The stage had extracted the database in its own session and
+then written it, and ``extract_parasitics`` drops the router's patches; its
+GDS was 90.1 MB, against 97.7 MB for ``eco-3``. The stage now reads the SPEF that the second
+round wrote after its own database, and writes its database without
+extracting. Its third start (``vt-3``) gave the same 12 swaps and the same
+timing, and a GDS of 97.6 MB.
+
+Late kit ECO on ``eco-3`` (``late-eco-3``, stopped)
+---------------------------------------------------
+
+``make signoff`` started the late kit ECO, with its new margins, on
+``eco-3``'s final database beside ``signoff-6``. Before it was stopped in its
+full reroute, to make way for the second closure round, it had read:
+
+.. code-block:: text
+
+   stock layout, late kit extraction
+     slow: worst setup -13.2 ps, total negative setup -29.8 ps, worst hold 25.9 ps, total negative hold 0.0 ps
+     fast: worst setup 200.0 ps, total negative setup 0.0 ps, worst hold 8.8 ps, total negative hold 0.0 ps
+     slew misses 25, capacitance misses 0
+   banned cells replaced: 39
+   cells, replacements included: added 127 resized 92 moved 0 removed 0; nets whose pins changed or moved: 571
+   after repair, on global route estimates
+     slow: worst setup 137.6 ps, total negative setup 0.0 ps, worst hold -41.2 ps, total negative hold -109.2 ps
+
+On ``eco-3`` the late kit's capacitance costs 35.7 ps of setup at SS in the
+flow's timing (+22.5 to -13.2 ps), against 41 ps on ``route-2``. The later
+starts on ``fix-1``, ``vt-2`` and ``vt-3`` were stopped within minutes, each
+time because the stock database changed or the machine was needed for the
+stock design's sign-off, so the late kit ECO has not been run to the end on
+the present stock database.
+
+Sign-off of ``vt-3`` (``signoff-9``)
+------------------------------------
+
+The whole ``signoff run signoff/stq.toml --record`` on ``vt-3`` took 35
+minutes on 14 jobs and ends SIGNOFF PASS with 27 checks passed (lock,
+frozen, antenna, rebuilt, levels and faults do not apply; record wrote its
+figures to ``runs/signoff.csv``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - ``signoff-6`` (``eco-3``)
+     - ``signoff-9`` (``vt-3``)
+   * - setup at SS
+     - +22.5 ps
+     - +26.3 ps
+   * - hold at FF
+     - +8.9 ps
+     - +8.7 ps
+   * - data slew at FF
+     - 0.3283 ns on 18 pins (at most 0.32)
+     - 0.292 ns worst
+   * - clock pin slew at TT
+     - 35.5 ps
+     - 35.4 ps
+   * - clock latency, skew at SS
+     - 312 ps, 76 ps
+     - 313 ps, 77 ps
+   * - port skew at SS
+     - 51.5 ps
+     - 52.9 ps (at most 58.8)
+   * - power at TT, register files
+     - 73.5 mW, 53.6 mW
+     - 73.5 mW, 53.6 mW *(estimates)*
+   * - IR drop, worst rail
+     - 2.16%
+     - 2.16% (15.1 mV) *(estimate)*
+   * - wire length
+     - 532,857 um
+     - 532,888 um
+
+The mutant draw caught 30 of 30 and 19 of 20 (survivor: ``u_csr.issue``),
+and coverage reached 99.6% of lines and 99.5% of branches. ``make checks``
+on the same database: scan shift passes on all 16 chains, SLVT is 11.5%
+(7,467 of 65,038), the clock check passes at SS and FF with the write clocks
+inside their windows (from 293.0 ps at SS, window from 281.7 ps), the reset
+proof passes and its bad input fails, and the four-state reset check fails
+on the netlist as before. The bad inputs of the scan, reset and clock checks
+were not run again on this database.

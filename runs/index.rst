@@ -343,3 +343,84 @@ typical-only view and are estimates.
      - 0 judged markers
      - 9,419
      - ``closure.rst``, ``signoff.csv``
+   * - ``eco-3``
+     - closure ECO on ``rebuild-1``'s routed database: port reference from extracted arrivals, 45/12 ps margins, write clock buffers
+     - +22.5 after (flow's timing)
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 9,463
+     - ``closure.rst``
+   * - ``signoff-6``
+     - whole ``signoff run --record`` of ``eco-3``
+     - +22.5 (SS)
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0 judged markers
+     - 9,463
+     - ``closure.rst``
+   * - ``fix-0``
+     - second ECO round on ``eco-3``, routing only the changed nets; stopped in the router's first pass
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 1.7 million router violations at 60% of the first pass
+     - n/a
+     - ``closure.rst``
+   * - ``fix-1``
+     - second ECO round on ``eco-3``: slew repair on the rerouted wires, full reroute
+     - -4.0 after (flow's timing)
+     - n/a
+     - +8.7 (FF)
+     - 0
+     - 0
+     - n/a
+     - ``closure.rst``
+   * - ``signoff-7``
+     - ``signoff run --record`` of ``fix-1``, stopped after its timing groups
+     - -3.95 (SS), 1 endpoint
+     - -3.95
+     - n/a
+     - 0
+     - not run
+     - n/a
+     - ``closure.rst``
+   * - ``vt-2``
+     - last ECO round on ``fix-1``: 12 cells to SLVT, no routing
+     - +24.4 after (flow's timing)
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - n/a
+     - ``closure.rst``
+   * - ``signoff-8``
+     - ``signoff run --record`` of ``vt-2``, stopped after LVS failed on 10 router patches missing from the GDS
+     - met (39 of 39 slack items)
+     - 0
+     - met
+     - 0
+     - LVS failed
+     - n/a
+     - ``closure.rst``
+   * - ``vt-3``
+     - last ECO round on ``fix-1`` reading its SPEF: 12 cells to SLVT, no routing
+     - +24.4 after (flow's timing)
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 9,464
+     - ``closure.rst``
+   * - ``signoff-9``
+     - whole ``signoff run --record`` of ``vt-3``: SIGNOFF PASS
+     - +26.3 (SS)
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0 judged markers
+     - 9,464
+     - ``closure.rst``, ``signoff.csv``
