@@ -47,7 +47,7 @@ Open:
 - `make signoff` did not run as one command from an empty build folder: the stages up to detailed routing come from `rebuild-1` in a clean clone, reused by their content stamps, and the ECO stages and sign-off were started again after each fix of this round;
 - the write clock step of the closure ECO read stale arrivals, so the five early buffers went to the smallest size that the slew limit allowed rather than the first that met the window; the clock check passes on the result;
 - the closure ECO's second and third rounds repeat the session set-up and change tracking of the first round (`flow/scripts/eco.tcl`), which was left as it ran so that its database rebuilds;
-- release 1.0 has not been made, and `signoff run --release` was not run, since `stq_eco` has not passed.
+- release 1.0 has not been made, since `stq_eco` has not passed. `signoff run --release` has not yet been run on `stq`, which passes, because a whole run did not fit before this hand-off.
 
 ## Use
 
