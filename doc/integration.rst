@@ -82,10 +82,10 @@ Clock      Source             ``func``         ``shift``           Pin x   Inser
 
 The setup uncertainty is 35 ps on ``clk`` and 70 ps on ``aclk``, and the hold
 uncertainty 8 ps on both. On-chip variation is a 5% derate on cells and
-wires. The insertion delay (run ``signoff-9``) is the mean clock arrival at the
-block's registers, measured from the pin. The chip must balance the registers that
-talk to ``stq`` to that arrival, because every port budget below counts from
-it.
+wires. The insertion delay (runs ``signoff-9`` and ``signoff-eco-2``) is the
+mean clock arrival at the block's registers, measured from the pin. The chip
+must balance the registers that talk to ``stq`` to that arrival, because
+every port budget below counts from it.
 
 
 Resets
@@ -202,10 +202,10 @@ Power
 -----
 
 The figures are from the testbench's sustained workload (``test=workload``)
-at TT and 850 MHz, in run ``signoff-9`` on the routed design ``vt-3``. In
-it three loads go to three different banks in every
-cycle, two stores go to two different banks with free entries, and committed
-stores drain with ``dr_ready`` high.
+at TT and 850 MHz, in run ``signoff-9`` on the routed design ``vt-3``, and
+for ``stq_eco`` in run ``signoff-eco-2`` on ``late-eco-4``. In it three loads
+go to three different banks in every cycle, two stores go to two different
+banks with free entries, and committed stores drain with ``dr_ready`` high.
 
 ===============================  =====================================
 Figure                           Value
@@ -231,17 +231,18 @@ block, with at most 6% of its standard cells added, removed, resized or moved
 besides the swaps of banned cells.
 
 On the stock design of run ``route-2`` the late kit's capacitance alone costs
-41 ps of setup slack at SS (run ``latekit-cost``), and 35.7 ps on that of run
-``eco-3`` in the flow's timing (run ``late-eco-3``). The signed-off stock
-design (``vt-3``, run ``signoff-9``) has 26.3 ps, so the ECO must repair
-setup. The last ECO run to the end was on the earlier stock design
-``rebuild-1`` (run ``late-eco-2``): it replaced 39 banned instances and
-changed 53 more of 64,358 standard cells (0.08%), and its sign-off
-(``signoff-eco-1``) missed setup at SS by 11.5 ps on 4 endpoints and the
-slew limit by up to 4.7 ps on 8 pins, so ``stq_eco`` is not signed off. The
-ECO has not yet been run to the end on ``vt-3``. Its ports, pins, outline,
-clock tree and unchanged cells are those of the stock block, and its clock
-insertion at SS was 323 ps against 313 ps.
+41 ps of setup slack at SS (run ``latekit-cost``), and 38.3 ps on the
+signed-off stock design ``vt-3`` in the flow's timing (run ``late-eco-4``),
+more than the 26.3 ps that ``vt-3`` has (run ``signoff-9``), so the ECO
+repairs setup. On ``vt-3`` it replaced 39 banned instances and changed 203
+more of 65,038 standard cells (0.31%, none moved), and ``stq_eco`` has setup
++9.2 ps at SS and hold +9.6 ps at FF with the late kit's extraction (run
+``signoff-eco-2``). Its ports, pins, outline, clock tree and unchanged cells
+are those of the stock block. Its clock insertion at SS is 323 ps against
+313 ps and its port registers lie within 56.6 ps of the mean arrival against
+52.9 ps, because the late kit's capacitance slows the clock wires; the port
+budgets count from that mean arrival, so the chip balances to 323 ps when it
+takes ``stq_eco``. Its power is 74.0 mW against 73.5 mW *(estimates)*.
 
 Hand-off views
 --------------

@@ -424,3 +424,39 @@ typical-only view and are estimates.
      - 0 judged markers
      - 9,464
      - ``closure.rst``, ``signoff.csv``
+   * - ``release-stq-1``
+     - ``signoff run --release`` of ``vt-3``: SIGNOFF PASS
+     - +26.3 (SS)
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0 judged markers
+     - 9,464
+     - ``release.rst``
+   * - ``late-eco-4``
+     - late kit ECO on ``vt-3``, through its full reroute
+     - +9.2 after (late kit extraction)
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 9,473
+     - ``release.rst``
+   * - ``signoff-eco-2``
+     - whole ``signoff run signoff/stq_eco.toml --record`` of ``late-eco-4``; failed only on stale pending rows
+     - +9.2 (SS)
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0 judged markers
+     - 9,473
+     - ``release.rst``, ``signoff.csv``
+   * - ``release-eco-1``
+     - ``signoff run signoff/stq_eco.toml --release`` of ``late-eco-4``: SIGNOFF PASS
+     - +9.2 (SS)
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0 judged markers
+     - 9,473
+     - ``release.rst``

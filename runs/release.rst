@@ -1,0 +1,162 @@
+Late kit ECO on the signed-off design, and release 1.0
+=======================================================
+
+These runs carry the signed-off stock design (``vt-3``, run ``signoff-9``)
+through the late kit ECO, sign off both levels, write and check the hand-off
+views, and make the release runs. They ran in a clean clone of commit
+``ca26d29`` (the flow of ``d62ec7c``, whose stock stages they reuse by their
+content stamps), with ``FLOW_THREADS=8`` for the flow stages, on a machine
+shared with a rebuild from an empty build folder (below). Timing is at SS
+with 5% OCV unless a corner is named. Figures through the register files
+rest on their typical-only view and are estimates.
+
+Release run of ``stq`` (``release-stq-1``)
+------------------------------------------
+
+``signoff run signoff/stq.toml --release`` on ``vt-3`` took 68 minutes on 4
+jobs, beside the late kit ECO. It ends SIGNOFF PASS with 29 checks passed;
+frozen, antenna, rebuilt, levels and faults do not apply. The lock
+comparison passed (2 of 2 items), and the record check passed on the 19
+figures of ``signoff-9``. The figures are those of ``signoff-9``: setup
++26.3 ps at SS, hold +8.7 ps at FF, power 73.5 mW at TT *(estimate)*.
+
+At a release the mutant score counts the design's own bench alone, without
+the extra counter run (``test=search_count``). There it is 29 of 30 caught:
+``u_csr.read_value[18]`` stuck at 0, bit 18 of the search counter, survives,
+since only the counter run reaches 2^18 searches. The score is over its bar
+(at least 85%), and the survivor is listed in the README.
+
+Late kit ECO on ``vt-3`` (``late-eco-4``)
+-----------------------------------------
+
+``make late-eco`` ran on a copy of ``vt-3``'s final database, on 8 threads,
+in 87 minutes, most of it the full reroute (three optimization passes, no
+violation left).
+
+.. code-block:: text
+
+   stock layout, late kit extraction
+     slow: worst setup -13.9 ps, total negative setup -137.8 ps, worst hold 27.6 ps, total negative hold 0.0 ps
+     fast: worst setup 184.1 ps, total negative setup 0.0 ps, worst hold 9.4 ps, total negative hold 0.0 ps
+     slew misses 0, capacitance misses 0
+   banned cells replaced: 39
+     AOI221x1_ASAP7_75t_R 20: AO22x1_ASAP7_75t_R + NOR2x1_ASAP7_75t_R
+     AOI221x1_ASAP7_75t_SL 18: AO22x1_ASAP7_75t_SL + NOR2x1_ASAP7_75t_SL
+     XNOR2x1_ASAP7_75t_SL 1: XNOR2x2_ASAP7_75t_SL
+   cells, replacements included: added 133 resized 147 moved 0 removed 0; nets whose pins changed or moved: 698
+   routing violations left: 0
+   after the ECO, late kit extraction
+     slow: worst setup 9.2 ps, total negative setup 0.0 ps, worst hold 26.6 ps, total negative hold 0.0 ps
+     fast: worst setup 216.7 ps, total negative setup 0.0 ps, worst hold 9.6 ps, total negative hold 0.0 ps
+     slew misses 0, capacitance misses 0
+   eco_changes: added 95, removed 0, resized 108, moved 0, swap_added 38, swap_removed 0, swap_resized 39
+   eco_changes: banned 0, changed 203 of 65038 standard cells (0.31%), limit 6.00%: PASS
+
+The late kit's capacitance costs 38.3 ps of setup on ``vt-3`` in the flow's
+timing (+24.4 to -13.9 ps). The repair worked to a 45 ps margin on the stock
+routing, and the full reroute took about 36 ps of it back, which leaves
++9.2 ps. The worst path after the ECO runs from ``u_commit.flush_seq[0]``
+into the enable of an entry clock gate in bank 3 (+9.2, +16.3 and +20.2 ps
+on entries 5, 11 and 13). Slew was repaired with a 10% margin and no pin is
+over the limit after the reroute.
+
+Sign-off of the late kit ECO (``signoff-eco-2``)
+------------------------------------------------
+
+The whole ``signoff run signoff/stq_eco.toml --record`` on ``late-eco-4``
+took 38 minutes on 8 jobs. It ends SIGNOFF FAIL with 26 checks passed, and
+slack and electrical failed only on their stale rows in ``signoff/pending``
+("nothing fails under the pending row: remove the row"); every other item of
+both checks passed. The rows were taken out after the run, and the release
+run below judges the level without them. Lock, antenna, rebuilt, levels and
+faults did not apply, and the record check wrote its 18 figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - ``signoff-9`` (``stq``)
+     - ``signoff-eco-2`` (``stq_eco``, late kit extraction)
+   * - setup at SS
+     - +26.3 ps
+     - +9.2 ps, ``u_commit.flush_seq[0]`` to an entry clock gate's enable
+   * - hold at FF
+     - +8.7 ps
+     - +9.6 ps
+   * - worst data slew
+     - 0.292 ns at FF
+     - 0.301 ns at SS (at most 0.32)
+   * - clock pin slew at TT
+     - 35.4 ps
+     - 36.0 ps
+   * - clock latency, skew at SS
+     - 313 ps, 77 ps
+     - 323 ps, 82 ps
+   * - port skew at SS
+     - 52.9 ps
+     - 56.6 ps (at most 58.8)
+   * - IR drop, VDD and VSS
+     - 2.10%, 2.16% *(estimates)*
+     - 2.10%, 2.16% *(estimates)*
+   * - power at TT
+     - 73.5 mW *(estimate)*
+     - 74.0 mW *(estimate)*
+   * - wire length
+     - 532,888 um
+     - 533,321 um
+   * - changed cells
+     -
+     - 133 added and 147 resized with the replacements, 0.43% (goal at most 6%); ``make check-eco``: 203 besides them, 0.31%, no banned cell
+
+The frozen checks against the stock database pass on ports, pins, pin
+order, outline, clock tree and placement (no stock cell moved).
+
+Project checks, views and bad inputs
+------------------------------------
+
+On ``late-eco-4``'s database: scan shift passes on all 16 chains, SLVT is
+7,594 of 65,171 standard cells (11.7%), and the clock check passes at SS and
+FF (``clk`` skew 75.7 ps at SS and 58.8 ps at FF, the write and read clocks
+inside their windows). The four-state reset check fails on its netlist as on
+the stock one: the same five AXI handshake outputs are unknown in each of
+the 32 sampled cycles (160 samples). ``make check-eco`` passes, and its three
+bad inputs fail as they should.
+
+``make views`` wrote the views of both levels (about 19 minutes each), and
+``make check-views`` passed on both. The abstract's 1,035 pins and its
+obstructions match each database. The models' port slack at SS lies from
+-12.8 to +13.4 ps of sign-off's on outputs and from -107.8 to +70.1 ps on
+inputs for ``stq``, and from -13.7 to +15.2 ps and -105.3 to +74.1 ps for
+``stq_eco``, within the check's tolerance of 10% of the period; the spread
+on inputs comes from the models' missing derates and input driver.
+``make check-views-cases`` fails on both bad inputs as it should.
+
+``make check-cases-scripts`` on ``vt-3``: the five bad inputs of the scan,
+reset, SLVT and clock checks fail as they should. The reset case gives 224
+unknown samples, against 160 on the good netlist, so its message is also
+the one the good netlist prints.
+
+Release run of ``stq_eco`` (``release-eco-1``)
+----------------------------------------------
+
+``signoff run signoff/stq_eco.toml --release`` on ``late-eco-4``, at commit
+``7cb8dc7`` (the pending rows taken out and ``signoff-eco-2``'s figures
+recorded), took 38 minutes on 8 jobs. It ends SIGNOFF PASS with 30 checks
+passed; antenna, rebuilt, levels and faults do not apply. The lock
+comparison passed, the record check passed on 20 figures, and the figures
+are those of ``signoff-eco-2``. The mutant score at the release is 29 of 30
+by the design's own bench, with the same survivor as on ``stq``.
+
+Rebuild from an empty build folder (``rebuild-2``)
+--------------------------------------------------
+
+``make signoff`` was started in a second clean clone of ``ca26d29`` with an
+empty build folder, at low priority beside the runs above. By the time of
+this record it had reached REBUILD_STAGE. Its stages so far give the same
+results as the stages reused above: ``6_cts.odb`` is byte for byte the same,
+the synthesized netlist differs only in the source paths of its attributes,
+and the timing and wire figures in the logs of global placement, clock tree,
+global route and detailed route are the same. It did not finish before this
+hand-off, so ``make signoff`` has still not been seen to run as one command
+from an empty build folder to its end.

@@ -6,48 +6,47 @@
 
 The picture is the routed design after the last closure ECO round (run `vt-3`), drawn by `make picture`. The hatched corner at the top right is the notch, and the M8 and M9 supply mesh covers the rest.
 
-`stq` is **signed off**: the whole `signoff run signoff/stq.toml --record` on the database of the last closure ECO round gives SIGNOFF PASS with 27 checks passed (run `signoff-9`, flow of commit `d62ec7c`). The stages up to detailed routing come from `make signoff` in a clean clone with an empty build folder (`rebuild-1`), reused by their content stamps; the three closure ECO rounds (`eco-3`, `fix-1`, `vt-3`) and the sign-off ran in the same clone after each fix of this round, not as one uninterrupted command. The late kit level `stq_eco` is **not signed off**: its ECO has not been run to the end on the present stock database, and its figures below are those of the last finished run, the late kit ECO of `rebuild-1` (`late-eco-2`, `signoff-eco-1`, SIGNOFF FAIL). Release 1.0 has not been made. The runs are recorded in `runs/` (`runs/closure.rst` for this round), and what misses stands in `signoff/pending` with its figure and cause.
+**Release 1.0** is commit `7cb8dc7`. Both levels are signed off: `signoff run --release` gives SIGNOFF PASS on `stq`, the stock design after its closure ECO (run `release-stq-1`, 29 checks passed), and on `stq_eco`, the same design carried through the late kit's ECO (run `release-eco-1`, 30 checks passed). The stock figures come from the flow of commit `d62ec7c` (runs `signoff-9` and `release-stq-1`, the latter at commit `ca26d29`), and the late kit figures from the ECO script of the same commit on the signed-off stock database (runs `late-eco-4`, `signoff-eco-2` and `release-eco-1`); the later commits change only records, documents and the pending list. One of the project's own checks still fails: the four-state reset check on the netlist, whose unknowns a proof shows to be pessimism. It stands in `signoff/pending` with its cause, and with it the release does not meet every one of its own checks. The stock stages up to detailed routing come from `make signoff` in a clean clone with an empty build folder (`rebuild-1`), reused by their content stamps, and the ECO rounds, the late kit ECO and the sign-offs ran in the same clone after each fix, not as one uninterrupted command. The runs are recorded in `runs/` (`runs/release.rst` for the late kit ECO and the release).
 
 ## Targets and results
 
 Both levels are held to the same locked limits. `stq` is the stock design, and `stq_eco` is the same design carried through the late kit's ECO.
 
-| Target (the specification's) | `stq` | Run | `stq_eco` (`signoff-eco-1`, late kit ECO of `rebuild-1`) |
-|---|---|---|---|
-| Core clock 850 MHz (1,176 ps) at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | setup WNS +26.3 ps at SS, extracted | `signoff-9` | setup WNS -11.5 ps at SS on 4 endpoints (`u_commit.flush_seq` into a drain register file's write data, an estimate, and `u_commit.head` into `u_drain.read_tag`), late kit extraction |
-| Hold at SS and FF, 8 ps uncertainty, both modes | met, +8.7 ps worst at FF | `signoff-9` | met, +0.5 ps worst |
-| AXI4-Lite clock 425 MHz, asynchronous | met; crossings in listed schemes | `signoff-9` | met; 245 crossings in listed schemes |
-| Port budgets from the mean clock arrival | met; port registers within 52.9 ps of the mean at SS (at most 58.8) | `signoff-9` | met; 57.2 ps at SS (at most 58.8) |
-| Entries per bank 16 to 32, cells near 51,000 | 16 entries, 58,415 cells after synthesis, 65,038 placed after the ECO (cells by unit in the plan) | `rebuild-1`, `vt-3`, `unit-cells` | same netlist, 64,358 placed before the ECO |
-| Three searches, two store writes, one drain per cycle | 3000, 2000, 1000 per 1,000 cycles | bench `test=workload` | same RTL |
-| Load search to registered result at most 6 cycles | 6 cycles | bench `test=workload` | same RTL |
-| SLVT at most 35% of instances | 11.5% of the routed standard cells | `make checks` on `vt-3` | 11.7% (`make checks` on the ECO database) |
-| Outline fixed at RTL freeze, at most 23,963 um2 | 138.672 x 172.800 um, notch 46.2 x 69.1 um | `signoff-9` | frozen |
-| Pins: loads west on M4, stores and drain south on M5, the rest north on M5; signals on M1 to M7 | held by `scripts/check_floorplan.tcl` | `rebuild-1` | frozen |
-| Full scan, 16 chains (15 on clk, 1 on aclk) | 10,067 scan flops; every chain shifts (665 to 667 flops, 85 on aclk) | `make checks` on `vt-3` | every chain shifts (`make checks` on the ECO database) |
-| Static IR drop 3% per rail, 1.2 mW per macro, fed over the M9 straps | 2.16% worst rail (15.1 mV) *(estimate)* | `signoff-9` | 2.10% on VDD, 2.16% on VSS *(estimate)* |
-| Slew, capacitance and clock slew | met; worst data slew 0.292 ns at FF (at most 0.32); clock pin slew 35.4 ps at TT (at most 60); no capacitance miss | `signoff-9` | slew up to 0.3247 ns on 8 pins at FF (at most 0.32); clock pin slew 36.1 ps at TT; no capacitance miss |
-| DRC and LVS | no judged marker; LVS traced to cell pins | `signoff-9` | no judged marker; LVS traced to cell pins |
-| Power on the sustained workload | 73.5 mW at TT, 53.6 mW of it in the register files *(estimate)* | `signoff-9` | 74.0 mW at TT, 53.6 mW of it in the register files *(estimate)* |
-| Late kit: no banned cell, at most 6% of standard cells changed | n/a | | no banned cell (39 replaced); 53 of 64,358 standard cells changed besides the replacements, 0.08% (`make check-eco`); 0.20% with them (sign-off's goal) |
-| Late kit capacitance (M1 to M7 +12%) on the stock design | 41 ps of setup at SS on `route-2` (sign-off's timing with the late kit's extraction) and 35.7 ps on `eco-3` (the flow's timing); the stock design's +26.3 ps does not cover it, so the late kit ECO repairs setup | `latekit-cost`, `late-eco-3`, `signoff-9` | |
+| Target (the specification's) | `stq` | Run | `stq_eco` | Run |
+|---|---|---|---|---|
+| Core clock 850 MHz (1,176 ps) at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | setup WNS +26.3 ps at SS, extracted | `signoff-9`, `release-stq-1` | setup WNS +9.2 ps at SS (`u_commit.flush_seq[0]` into an entry clock gate's enable), late kit extraction | `signoff-eco-2`, `release-eco-1` |
+| Hold at SS and FF, 8 ps uncertainty, both modes | met, +8.7 ps worst at FF | `signoff-9` | met, +9.6 ps worst at FF | `signoff-eco-2` |
+| AXI4-Lite clock 425 MHz, asynchronous | met; 245 crossings in listed schemes | `signoff-9` | met; 245 crossings in listed schemes | `signoff-eco-2` |
+| Port budgets from the mean clock arrival | met; port registers within 52.9 ps of the mean at SS (at most 58.8) | `signoff-9` | met; 56.6 ps at SS (at most 58.8) | `signoff-eco-2` |
+| Entries per bank 16 to 32, cells near 51,000 | 16 entries, 58,415 cells after synthesis, 65,038 placed after the closure ECO (cells by unit in the plan) | `rebuild-1`, `vt-3`, `unit-cells` | same netlist, 65,171 placed after the late kit ECO | `late-eco-4` |
+| Three searches, two store writes, one drain per cycle | 3000, 2000, 1000 per 1,000 cycles | bench `test=workload` | same RTL, same figures | `signoff-eco-2` |
+| Load search to registered result at most 6 cycles | 6 cycles | bench `test=workload` | same RTL, 6 cycles | `signoff-eco-2` |
+| SLVT at most 35% of instances | 11.5% of the routed standard cells | `make checks` on `vt-3` | 11.7% | `make checks` on `late-eco-4` |
+| Outline fixed at RTL freeze, at most 23,963 um2 | 138.672 x 172.800 um, notch 46.2 x 69.1 um | `signoff-9` | frozen, 0 changes | `signoff-eco-2` |
+| Pins: loads west on M4, stores and drain south on M5, the rest north on M5; signals on M1 to M7 | held by `scripts/check_floorplan.tcl` | `rebuild-1` | frozen, 0 changes to ports, pins and pin order | `signoff-eco-2` |
+| Full scan, 16 chains (15 on clk, 1 on aclk) | 10,067 scan flops; every chain shifts (665 to 667 flops, 85 on aclk) | `make checks` on `vt-3` | every chain shifts | `make checks` on `late-eco-4` |
+| Static IR drop 3% per rail, 1.2 mW per macro, fed over the M9 straps | 2.16% worst rail (15.1 mV) *(estimate)* | `signoff-9` | 2.16% worst rail (15.1 mV) *(estimate)* | `signoff-eco-2` |
+| Slew, capacitance and clock slew | met; worst data slew 0.292 ns at FF (at most 0.32); clock pin slew 35.4 ps at TT (at most 60); no capacitance miss | `signoff-9` | met; worst data slew 0.301 ns at SS; clock pin slew 36.0 ps at TT; no capacitance miss | `signoff-eco-2` |
+| DRC and LVS | no judged marker; LVS traced to cell pins | `signoff-9` | no judged marker; LVS traced to cell pins | `signoff-eco-2` |
+| Power on the sustained workload | 73.5 mW at TT, 53.6 mW of it in the register files *(estimate)* | `signoff-9` | 74.0 mW at TT, 53.6 mW of it in the register files *(estimate)* | `signoff-eco-2` |
+| Late kit: no banned cell, at most 6% of standard cells changed | n/a | | no banned cell (39 replaced); 203 of 65,038 standard cells changed besides the replacements, 0.31% (`make check-eco`); 0.43% with them (sign-off's goal) | `late-eco-4`, `signoff-eco-2` |
+| Late kit capacitance (M1 to M7 +12%) on the stock design | 38.3 ps of setup at SS on `vt-3` in the flow's timing (+24.4 to -13.9 ps), so the late kit ECO repairs setup | `late-eco-4` | | |
 
 Figures that rest on the macro's typical-only timing view are estimates.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review tables (`doc/design_review.rst`), the protocol model check (`make model`), the RTL with its reference model and testbench (12 runs and an extra counter run, coverage and mutants in CI), the constraints of both modes, the flow from synthesis to GDS with its closure ECO in three rounds, the late kit ECO script, the hand-off views with their check, and the project's own checks. In this round the closure ECO took the port reference from extracted arrivals (hold at FF -0.6 to +8.7 ps), moved five early write clock buffers to slower cells (the clock check's write clock windows now pass at SS and FF), repaired slew again on the rerouted wires, and mended the setup that the reroute took back by 12 Vt swaps on the routed design. Three of the four surviving mutants now have a test, and the four-state reset check's unknowns on the netlist were shown to be pessimism by a proof.
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review tables (`doc/design_review.rst`), the protocol model check (`make model`), the RTL with its reference model and testbench (12 runs and an extra counter run, coverage and mutants in CI), the constraints of both modes, the flow from synthesis to GDS with its closure ECO in three rounds, the late kit ECO on the signed-off stock database, the hand-off views of both levels with their check, and the project's own checks. Earlier in this work the closure ECO took the port reference from extracted arrivals (hold at FF -0.6 to +8.7 ps), moved five early write clock buffers to slower cells (the clock check's write clock windows now pass at SS and FF), repaired slew again on the rerouted wires, and mended the setup that the reroute took back by 12 Vt swaps on the routed design. Three of the four surviving mutants now have a test, and the four-state reset check's unknowns on the netlist were shown to be pessimism by a proof.
 
 Open:
 
-- the project's four-state reset check still fails on the netlist: the five AXI handshake outputs stay unknown after reset because one gate in `u_csr.state[2]`'s next-state logic reads the flop and its inverse, and four-state simulation keeps `x & x` unknown. The reset proof in `make checks` shows that these outputs do not depend on the initial flop values, so this is pessimism of the simulation, but the check is kept as it is and fails, and `make checks` therefore fails;
-- the late kit ECO has not been run to the end on the present stock database (`vt-3`). Its script now keeps setup 45 ps, hold 12 ps and a 10% slew margin and picks the port reference from extracted arrivals; its only finished run (`late-eco-2`, on `rebuild-1`) and that run's sign-off (`signoff-eco-1`) missed setup by 11.5 ps and slew by 4.7 ps, which are the `stq_eco` figures below and stand in `signoff/pending`. Views were not written again for `vt-3`;
-- every full reroute after a repair took 20 to 27 ps of setup and up to 8% of slew on long nets back in this flow (`eco-3`, `fix-1`), and routing only the changed nets was not possible with this router as we run it (`fix-0`). The closure ECO therefore ends with Vt swaps, which need no routing;
+- the project's four-state reset check still fails on the netlist of both levels: the five AXI handshake outputs stay unknown after reset because one gate in `u_csr.state[2]`'s next-state logic reads the flop and its inverse, and four-state simulation keeps `x & x` unknown. The reset proof in `make checks` shows that these outputs do not depend on the initial flop values, so this is pessimism of the simulation, but the check is kept as it is and fails, and `make checks` therefore fails. Its bad input fails with the same message, told apart only by its count of unknown samples (224 against 160);
+- `make signoff` has not been seen to run as one command from an empty build folder to its end. A second rebuild from an empty build folder (`rebuild-2`) was started and gave the same stages as `rebuild-1` as far as it went, but did not finish before this hand-off (`runs/release.rst`);
+- every full reroute after a repair took 20 to 36 ps of setup back in this flow (`eco-3`, `fix-1`, `late-eco-4`), and routing only the changed nets was not possible with this router as we run it (`fix-0`). The closure ECO therefore ends with Vt swaps, which need no routing, and the late kit ECO, which reroutes in full, keeps a 45 ps margin and ends at +9.2 ps;
+- at a release the mutant score counts the design's own bench alone, and there `u_csr.read_value[18]` stuck at 0 (bit 18 of the search counter) survives: only the extra counter run (`test=search_count`) reaches 2^18 searches, and it is not part of the design's own bench because gate simulation would repeat it (29 of 30, over the 85% bar);
 - the mutant `u_csr.issue` stuck at 1 in the crossing's write data survives with no test; by reasoning it changes `cross_wdata` only while the core half does not read it, and sign-off's proof of that ran out of time;
-- `make signoff` did not run as one command from an empty build folder: the stages up to detailed routing come from `rebuild-1` in a clean clone, reused by their content stamps, and the ECO stages and sign-off were started again after each fix of this round;
 - the write clock step of the closure ECO read stale arrivals, so the five early buffers went to the smallest size that the slew limit allowed rather than the first that met the window; the clock check passes on the result;
-- the closure ECO's second and third rounds repeat the session set-up and change tracking of the first round (`flow/scripts/eco.tcl`), which was left as it ran so that its database rebuilds;
-- release 1.0 has not been made, since `stq_eco` has not passed. `signoff run --release` has not yet been run on `stq`, which passes, because a whole run did not fit before this hand-off.
+- the closure ECO's second and third rounds repeat the session set-up and change tracking of the first round (`flow/scripts/eco.tcl`), which was left as it ran so that its database rebuilds.
 
 ## Use
 
