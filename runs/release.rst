@@ -30,8 +30,8 @@ Late kit ECO on ``vt-3`` (``late-eco-4``)
 -----------------------------------------
 
 ``make late-eco`` ran on a copy of ``vt-3``'s final database, on 8 threads,
-in 87 minutes, most of it the full reroute (three optimization passes, no
-violation left).
+in 87 minutes, 61 of them in the detailed router's full reroute (iterations
+0 to 3, no violation left).
 
 .. code-block:: text
 
@@ -151,12 +151,14 @@ by the design's own bench, with the same survivor as on ``stq``.
 Rebuild from an empty build folder (``rebuild-2``)
 --------------------------------------------------
 
-``make signoff`` was started in a second clean clone of ``ca26d29`` with an
-empty build folder, at low priority beside the runs above. By the time of
-this record it had reached REBUILD_STAGE. Its stages so far give the same
-results as the stages reused above: ``6_cts.odb`` is byte for byte the same,
-the synthesized netlist differs only in the source paths of its attributes,
-and the timing and wire figures in the logs of global placement, clock tree,
-global route and detailed route are the same. It did not finish before this
-hand-off, so ``make signoff`` has still not been seen to run as one command
-from an empty build folder to its end.
+``make signoff SIGNOFF_FLAGS=--record`` was started in a second clean clone
+of ``ca26d29`` with an empty build folder, at low priority beside the runs
+above, and given normal priority once the late kit ECO had ended. At the
+time of this record it had reached the closure ECO's second round
+(``8_fix``). Its stages so far give the same results as the stages reused
+above: ``6_cts.odb`` and ``8_eco.odb`` are byte for byte the same as
+``rebuild-1``'s and ``eco-3``'s, the synthesized netlist differs only in the
+source paths of its attributes, and the timing and wire figures in the logs
+of global placement, clock tree, global route and detailed route are the
+same. It did not finish before this hand-off, so ``make signoff`` has still
+not been seen to run as one command from an empty build folder to its end.
