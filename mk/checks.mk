@@ -178,8 +178,10 @@ case-scan-enable-open: check-tools $(CHECKS_BUILD)/cells.v
 		$(CASES_BUILD)/scan_enable_open/stq.v $(CHECKS_BUILD)/cells.v $(SCAN_SOURCES) \
 		&& timeout 1800 vvp -n $(CASES_BUILD)/scan_enable_open/scan.vvp +chains=$(CASES_BUILD)/scan_enable_open/chains.txt)
 
+# The good netlist fails the four-state check too, on the AXI handshake outputs (pessimism, see the reset proof), so
+# this case looks for the output that its bad input leaves unreset.
 case-reset-valid-unreset: check-tools $(CHECKS_BUILD)/cells.v
-	$(call expect_failure,reset_valid_unreset,RESET FAIL,$(call CASE_NETLIST,reset_valid_unreset) \
+	$(call expect_failure,reset_valid_unreset,control output dr_valid is x,$(call CASE_NETLIST,reset_valid_unreset) \
 		&& timeout 600 iverilog -g2012 -s reset_tb -o $(CASES_BUILD)/reset_valid_unreset/reset.vvp \
 		$(CASES_BUILD)/reset_valid_unreset/stq.v $(CHECKS_BUILD)/cells.v $(RESET_SOURCES) \
 		&& timeout 900 vvp -n $(CASES_BUILD)/reset_valid_unreset/reset.vvp)

@@ -133,9 +133,12 @@ on inputs comes from the models' missing derates and input driver.
 ``make check-views-cases`` fails on both bad inputs as it should.
 
 ``make check-cases-scripts`` on ``vt-3``: the five bad inputs of the scan,
-reset, SLVT and clock checks fail as they should. The reset case gives 224
-unknown samples, against 160 on the good netlist, so its message is also
-the one the good netlist prints.
+reset, SLVT and clock checks fail as they should. The reset case gave 224
+unknown samples, against 160 on the good netlist, and its expected message
+(``RESET FAIL``) was one that the good netlist prints as well. The case now
+expects ``control output dr_valid is x``, the output that its bad input
+leaves unreset and that the good netlist never prints, and fails with it on
+``vt-3``.
 
 Release run of ``stq_eco`` (``release-eco-1``)
 ----------------------------------------------

@@ -40,7 +40,7 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review tabl
 
 Open:
 
-- the project's four-state reset check still fails on the netlist of both levels: the five AXI handshake outputs stay unknown after reset because one gate in `u_csr.state[2]`'s next-state logic reads the flop and its inverse, and four-state simulation keeps `x & x` unknown. The reset proof in `make checks` shows that these outputs do not depend on the initial flop values, so this is pessimism of the simulation, but the check is kept as it is and fails, and `make checks` therefore fails. Its bad input fails with the same message, told apart only by its count of unknown samples (224 against 160);
+- the project's four-state reset check still fails on the netlist of both levels: the five AXI handshake outputs stay unknown after reset because one gate in `u_csr.state[2]`'s next-state logic reads the flop and its inverse, and four-state simulation keeps `x & x` unknown. The reset proof in `make checks` shows that these outputs do not depend on the initial flop values, so this is pessimism of the simulation, but the check is kept as it is and fails, and `make checks` therefore fails. Since the good netlist fails too, its bad input is now judged by the output that it leaves unreset (`dr_valid`), which the good netlist never prints;
 - `make signoff` has not been seen to run as one command from an empty build folder to its end. A second rebuild from an empty build folder (`rebuild-2`) was started and gave the same stages as `rebuild-1` as far as it went, but did not finish before this hand-off (`runs/release.rst`);
 - every full reroute after a repair took 20 to 36 ps of setup back in this flow (`eco-3`, `fix-1`, `late-eco-4`), and routing only the changed nets was not possible with this router as we run it (`fix-0`). The closure ECO therefore ends with Vt swaps, which need no routing, and the late kit ECO, which reroutes in full, keeps a 45 ps margin and ends at +9.2 ps;
 - at a release the mutant score counts the design's own bench alone, and there `u_csr.read_value[18]` stuck at 0 (bit 18 of the search counter) survives: only the extra counter run (`test=search_count`) reaches 2^18 searches, and it is not part of the design's own bench because gate simulation would repeat it (29 of 30, over the 85% bar);
