@@ -460,3 +460,12 @@ typical-only view and are estimates.
      - 0 judged markers
      - 9,473
      - ``release.rst``
+   * - ``rebuild-3``
+     - ``make signoff`` as one command from an empty build folder at ``5ace376``: synthesis to GDS, closure ECO, whole ``signoff run`` of ``stq``: SIGNOFF PASS
+     - +26.3 (SS)
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0 judged markers
+     - 9,464
+     - ``release.rst``

@@ -151,17 +151,60 @@ comparison passed, the record check passed on 20 figures, and the figures
 are those of ``signoff-eco-2``. The mutant score at the release is 29 of 30
 by the design's own bench, with the same survivor as on ``stq``.
 
-Rebuild from an empty build folder (``rebuild-2``)
---------------------------------------------------
+Rebuilds from an empty build folder (``rebuild-2``, ``rebuild-3``)
+-------------------------------------------------------------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` was started in a second clean clone
-of ``ca26d29`` with an empty build folder, at low priority beside the runs
-above, and given normal priority once the late kit ECO had ended. At the
-time of this record it had reached the closure ECO's second round
-(``8_fix``). Its stages so far give the same results as the stages reused
-above: ``6_cts.odb`` and ``8_eco.odb`` are byte for byte the same as
-``rebuild-1``'s and ``eco-3``'s, the synthesized netlist differs only in the
-source paths of its attributes, and the timing and wire figures in the logs
-of global placement, clock tree, global route and detailed route are the
-same. It did not finish before this hand-off, so ``make signoff`` has still
-not been seen to run as one command from an empty build folder to its end.
+of ``ca26d29`` with an empty build folder (``rebuild-2``), at low priority
+beside the runs above, and given normal priority once the late kit ECO had
+ended. It had reached the closure ECO's second round (``8_fix``) when the
+machine was shut down. Its stages up to then gave the same results as the
+stages reused above: ``6_cts.odb`` and ``8_eco.odb`` are byte for byte the
+same as ``rebuild-1``'s and ``eco-3``'s, the synthesized netlist differs only
+in the source paths of its attributes, and the timing and wire figures in the
+logs of global placement, clock tree, global route and detailed route are the
+same.
+
+``make signoff`` (without ``--record``, so that the record check compares
+with ``runs/signoff.csv``) was then run as one command in a clean clone of
+``5ace376`` with an empty build folder (``rebuild-3``), on a replacement
+machine, beside a CI trial and, once the GDS was written, the project's
+checks. The flow stages took 3 h 49 min on 8 threads from synthesis to GDS:
+
+.. code-block:: text
+
+   1_synth 297 s   5_1_global 766 s   5_place 79 s   6_cts 362 s   6_hold 267 s
+   7_groute 764 s  8_route 3439 s     8_eco 3858 s   8_fix 3698 s  8_vt 167 s
+   9_final 45 s    9_gds 15 s         (floorplan, grid and scan 10 s together)
+
+Every stage figure that the logs print is the one recorded for the runs that
+it repeats: the closure ECO's first round reads +19.1 ps at SS after repair
+(``eco-3``), the second round -4.0 ps at SS after its reroute with no slew
+miss, and the Vt step moves the same 12 cells to SLVT for +24.4 ps at SS and
++8.7 ps at FF in the flow's timing (``vt-3``). The GDS has 97,639,322 bytes.
+
+The command's whole ``signoff run signoff/stq.toml`` on this database took
+46 minutes on 4 jobs, beside the late kit ECO, and ends:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS stq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures are those of ``signoff-9``: setup +26.3 ps at SS, hold +8.7 ps
+at FF, 42,975 timed endpoints, wire length 5.3289e+05 um (the summary rounds
+it; 532,888 um recorded), power 73.5 mW at TT *(estimate)*, 58,415 cells
+after synthesis. So ``make signoff`` from an
+empty build folder rebuilds ``stq`` to GDS and signs it off as one command.
+
+On the same final database, ``make -k checks check-cases-scripts`` (run by
+hand at low priority as soon as the GDS was written, since the command runs
+them only after both sign-offs) gave: scan shift passes on all 16 chains,
+SLVT 7,467 of 65,038 standard cells (11.5%), the clock check passes at SS
+(``clk`` skew 77.1 ps) and at FF (60.2 ps) with the write and read clocks in
+their windows, the reset proof passes, and the four-state reset check fails
+as recorded (160 unknown samples on the five AXI handshake outputs). The six
+bad inputs of those checks fail as they should.
+
+The command then ran the late kit ECO beside ``stq``'s sign-off; it had not
+ended when this record was written.
