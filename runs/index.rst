@@ -469,3 +469,12 @@ typical-only view and are estimates.
      - 0 judged markers
      - 9,464
      - ``release.rst``
+   * - ``rebuild-3-eco``
+     - late kit ECO and whole ``signoff run`` of ``stq_eco`` in the same ``make signoff``: SIGNOFF PASS
+     - +9.2 (SS)
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0 judged markers
+     - 9,473
+     - ``release.rst``

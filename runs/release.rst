@@ -206,5 +206,43 @@ their windows, the reset proof passes, and the four-state reset check fails
 as recorded (160 unknown samples on the five AXI handshake outputs). The six
 bad inputs of those checks fail as they should.
 
-The command then ran the late kit ECO beside ``stq``'s sign-off; it had not
-ended when this record was written.
+The command ran the late kit ECO beside ``stq``'s sign-off, in 58 minutes on
+8 threads. Every figure that its log prints is that of ``late-eco-4``: the
+stock layout at -13.9 ps at SS under the late kit's extraction, 39 banned
+cells replaced, 133 cells added and 147 resized, no routing violation left,
++9.2 ps at SS and +9.6 ps at FF after the ECO with no slew or capacitance
+miss, and ``eco_changes`` 203 of 65,038 standard cells (0.31%) with no banned
+cell.
+
+The command then started the whole ``signoff run signoff/stq_eco.toml`` on 4
+jobs. Beside it, the same run on the same database was started by hand on 11
+jobs with its own output folder, so that its verdict would be known before
+this hand-off. That run took 26.5 minutes and ends:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS stq_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with the figures of ``signoff-eco-2``: setup +9.2 ps at SS, hold +9.6 ps at
+FF, power 74.0 mW at TT *(estimate)*, changed share 0.43%.
+
+The command's own run on 4 jobs took 47 minutes and ends the same way
+(SIGNOFF PASS stq_eco, 30 checks, record 20 of 20). The command then ran
+``make checks`` and ``make check-cases-scripts`` on the stock database, with
+the results above (only the four-state reset check fails), and ``make
+check-eco``, which passes (no banned cell, 203 changed, 0.31%; the
+replacement check finds all 69 banned masters' replacements equal on 7,992
+input patterns) with its three bad inputs failing as they should. It ended
+after 5 h 34 min with:
+
+.. code-block:: text
+
+   signoff: stq "verdict": "PASS", stq_eco "verdict": "PASS"
+   make: *** [mk/signoff.mk:21: signoff] Error 1
+
+The exit status is that of the four-state reset check, the one row in
+``signoff/pending``. So ``make signoff``, as one command from an empty build
+folder, rebuilds both levels and gives SIGNOFF PASS at ``stq`` and at
+``stq_eco``, and every project check passes except the four-state reset
+check.

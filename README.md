@@ -6,7 +6,7 @@
 
 The picture is the routed design after the last closure ECO round (run `vt-3`), drawn by `make picture`. The hatched corner at the top right is the notch, and the M8 and M9 supply mesh covers the rest.
 
-**Release 1.0** is commit `7cb8dc7`. Both levels are signed off: `signoff run --release` gives SIGNOFF PASS on `stq`, the stock design after its closure ECO (run `release-stq-1`, 29 checks passed), and on `stq_eco`, the same design carried through the late kit's ECO (run `release-eco-1`, 30 checks passed). The stock figures come from the flow of commit `d62ec7c` (runs `signoff-9` and `release-stq-1`, the latter at commit `ca26d29`, which differs from `7cb8dc7` only in `stq_eco`'s pending rows and record), and the late kit figures from the ECO script of the same commit on the signed-off stock database (runs `late-eco-4`, `signoff-eco-2` and `release-eco-1`); the later commits change only records, documents and the message that one bad input of the four-state reset check is expected to give. One of the project's own checks still fails: the four-state reset check on the netlist, whose unknowns a proof shows to be pessimism. It stands in `signoff/pending` with its cause, so release 1.0 is signed off by `signoff` at both levels but not by every one of the project's own checks. The stock stages up to detailed routing come from `make signoff` in a clean clone with an empty build folder (`rebuild-1`), reused by their content stamps, and the ECO rounds, the late kit ECO and the sign-offs ran in the same clone after each fix. Since then `make signoff`, run as one command from an empty build folder at commit `5ace376` (`rebuild-3`), rebuilt `stq` to GDS with the same stage figures and gave SIGNOFF PASS at `stq` (29 checks, record 19 of 19); its `stq_eco` part (the late kit ECO and its sign-off) had not ended when these figures were written (`runs/release.rst`). The runs are recorded in `runs/` (`runs/release.rst` for the late kit ECO and the release).
+**Release 1.0** is commit `7cb8dc7`. Both levels are signed off: `signoff run --release` gives SIGNOFF PASS on `stq`, the stock design after its closure ECO (run `release-stq-1`, 29 checks passed), and on `stq_eco`, the same design carried through the late kit's ECO (run `release-eco-1`, 30 checks passed). The stock figures come from the flow of commit `d62ec7c` (runs `signoff-9` and `release-stq-1`, the latter at commit `ca26d29`, which differs from `7cb8dc7` only in `stq_eco`'s pending rows and record), and the late kit figures from the ECO script of the same commit on the signed-off stock database (runs `late-eco-4`, `signoff-eco-2` and `release-eco-1`); the later commits change only records, documents and the message that one bad input of the four-state reset check is expected to give. One of the project's own checks still fails: the four-state reset check on the netlist, whose unknowns a proof shows to be pessimism. It stands in `signoff/pending` with its cause, so release 1.0 is signed off by `signoff` at both levels but not by every one of the project's own checks. The stock stages up to detailed routing come from `make signoff` in a clean clone with an empty build folder (`rebuild-1`), reused by their content stamps, and the ECO rounds, the late kit ECO and the sign-offs ran in the same clone after each fix. Since then `make signoff`, run as one command from an empty build folder at commit `5ace376` (`rebuild-3`), rebuilt `stq` to GDS with the same stage figures and gave SIGNOFF PASS at `stq` (29 checks, record 19 of 19); the same command then carried it through the late kit ECO (same figures as `late-eco-4`) and gave SIGNOFF PASS at `stq_eco` (30 checks, record 20 of 20), and ended after 5 h 34 min failing only on the four-state reset check (`runs/release.rst`). The runs are recorded in `runs/` (`runs/release.rst` for the late kit ECO and the release).
 
 ## Targets and results
 
@@ -41,7 +41,7 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review tabl
 Open:
 
 - the project's four-state reset check still fails on the netlist of both levels: the five AXI handshake outputs stay unknown after reset because one gate in `u_csr.state[2]`'s next-state logic reads the flop and its inverse, and four-state simulation keeps `x & x` unknown. The reset proof in `make checks` shows that these outputs do not depend on the initial flop values, so this is pessimism of the simulation, but the check is kept as it is and fails, and `make checks` therefore fails. Since the good netlist fails too, its bad input is now judged by the output that it leaves unreset (`dr_valid`), which the good netlist never prints;
-- `make signoff` has been seen to run as one command from an empty build folder through the sign-off of `stq` (`rebuild-3`, SIGNOFF PASS), but not yet through the sign-off of `stq_eco`: the late kit ECO and its sign-off were still running in that command when these figures were written;
+- `make signoff` exits with an error because of the four-state reset check above, although both of its sign-offs give SIGNOFF PASS (`rebuild-3`);
 - every full reroute after a repair took 20 to 36 ps of setup back in this flow (`eco-3`, `fix-1`, `late-eco-4`), and routing only the changed nets was not possible with this router as we run it (`fix-0`). The closure ECO therefore ends with Vt swaps, which need no routing, and the late kit ECO, which reroutes in full, keeps a 45 ps margin and ends at +9.2 ps;
 - at a release the mutant score counts the design's own bench alone, and there `u_csr.read_value[18]` stuck at 0 (bit 18 of the search counter) survives: only the extra counter run (`test=search_count`) reaches 2^18 searches, and it is not part of the design's own bench because gate simulation would repeat it (29 of 30, over the 85% bar);
 - the mutant `u_csr.issue` stuck at 1 in the crossing's write data survives with no test; by reasoning it changes `cross_wdata` only while the core half does not read it, and sign-off's proof of that ran out of time;
