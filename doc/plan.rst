@@ -1259,3 +1259,14 @@ are in the section Store write and the design review. The bench and coverage
 pass on the new RTL, and synthesis gives 58,415 standard cells with 10,075
 flip-flops and 163 clock gates.
 
+A third change, in release 1.1, keeps ``u_csr.state`` in its binary encoding
+with the attribute ``fsm_encoding = "none"``. The four-state reset check
+failed on the netlist of release 1.0, because synthesis had recoded the state
+one-hot and folded the synchronous reset into next-state logic that reads a
+flop's ``QN`` and its inverse (an ``OAI21x1`` fed from an ``AOI21x1``). An
+unknown initial state then never resolved, and the five AXI handshake outputs
+stayed unknown after reset, although the reset proof showed that they did not
+depend on the initial values. With the attribute, synthesis gives 58,417
+standard cells with 10,074 flip-flops, and the four-state check passes on the
+synthesized netlist.
+

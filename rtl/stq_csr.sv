@@ -98,6 +98,9 @@ module stq_csr
     RESPOND
   } state_t;
 
+  // Kept in its binary encoding: recoded one-hot, synthesis folded the synchronous reset into next-state logic
+  // that reads a flop and its inverse, so a four-state simulation kept the handshake outputs unknown after reset.
+  (* fsm_encoding = "none" *)
   state_t      state;
   state_t      state_next;
   logic        aw_have;
