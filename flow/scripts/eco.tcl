@@ -1,17 +1,7 @@
 # stq closure ECO on the routed database
-source flow/settings.tcl
+source flow/scripts/eco_common.tcl
 set build $::env(FLOW_BUILD)
 set reports $::env(FLOW_REPORTS)
-set_thread_count $::env(FLOW_THREADS)
-
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-define_corners slow fast
-foreach lib [corner_libraries SS] {
-    read_liberty -corner slow $lib
-}
-foreach lib [corner_libraries FF] {
-    read_liberty -corner fast $lib
-}
 read_db $build/8_route.odb
 
 # Extraction
@@ -19,41 +9,13 @@ read_db $build/8_route.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/8_route.spef
-read_spef -corner slow $build/8_route.spef
-read_spef -corner fast $build/8_route.spef
-
-# Constraints
-# The port budgets' reference register is picked from the extracted arrivals, as sign-off picks it. Picked
-# before extraction, it arrived 8.9 ps after the mean at FF, and input hold repaired to 8 ps read -0.6 ps at
-# sign-off (run signoff-5). The SPEF is read again after the SDC, whose output loads it would otherwise miss.
-set ::clock_tree_built 1
-foreach sdc $flow_sdc_files {
-    read_sdc $sdc
-}
-set_propagated_clock [all_clocks]
-read_spef -corner slow $build/8_route.spef
-read_spef -corner fast $build/8_route.spef
+read_parasitics $build/8_route.spef
+read_constraints $build/8_route.spef
 source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/layer_rc.tcl
 set_dont_use $dont_use_cells
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_routing_layers -clock $clock_min_routing_layer-$max_routing_layer
+set_repair_layers
 
-proc write_timing {report title} {
-    puts $report $title
-    foreach corner {slow fast} {
-        set setup [sta::worst_slack -corner $corner -max]
-        set total [sta::total_negative_slack -corner $corner -max]
-        set hold [sta::worst_slack -corner $corner -min]
-        set hold_total [sta::total_negative_slack -corner $corner -min]
-        puts $report "  $corner: worst setup [format %.1f $setup] ps, total negative setup [format %.1f $total] ps,\
-            worst hold [format %.1f $hold] ps, total negative hold [format %.1f $hold_total] ps"
-    }
-    # The fanout count crashes the timer here (no fanout limit is set), so only slew and capacitance are counted.
-    puts $report "  slew misses [sta::max_slew_violation_count], capacitance misses\
-        [sta::max_capacitance_violation_count]"
-    flush $report
-}
 set report [open $reports/eco_timing.txt w]
 write_timing $report "routed, extracted"
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/eco_setup_before.txt
@@ -74,6 +36,7 @@ foreach corner {slow fast} {
     dict set wclk_earliest $corner [expr {0.9 * [mean_clock_arrival clk $corner] + $wclk_guard}]
 }
 proc wclk_short {pin} {
+    sta::worst_slack_cmd max
     set arrivals [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk]
     set short -1e9
     dict for {corner earliest} $::wclk_earliest {
@@ -113,24 +76,6 @@ foreach inst [$block getInsts] {
 }
 puts $report "write clock buffers moved to a slower Vt or a smaller size: $wclk_swaps"
 
-# What the routed design holds, to find what the repair changes
-proc instance_state {} {
-    set state [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    return $state
-}
-proc net_pins {} {
-    set pins [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        dict set pins [$net getName] [lsort [lmap term [$net getITerms] {
-            list [[$term getInst] getName] [[$term getMTerm] getName]}]]
-    }
-    return $pins
-}
-
 # Repair
 # Setup keeps room for the late kit's capacitance, which cost 41 ps of setup slack at SS on route-2 (run
 # latekit-cost). Hold keeps a few ps for a top level's flat timing and for the reroute below.
@@ -153,69 +98,11 @@ if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percen
     puts $report "hold repair stopped at its buffer cap"
 }
 
-# Legalize only what the repair added or widened
-# Every routed cell that is no wider than before is locked where it stands, so detailed placement moves only new
-# cells and those that grew. Locked before the repair, a cell sized up kept its place over its neighbour.
-set db [ord::get_db]
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-    set stock_master [$db findMaster [lindex [dict get $before $name] 0]]
-    if {[[$inst getMaster] getWidth] <= [$stock_master getWidth]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-# Nets to route again: every net whose pins changed and every net of a cell that was added, resized or moved
-set after [instance_state]
-set pins_after [net_pins]
-set changed_nets {}
-dict for {name pins} $pins_after {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-        lappend changed_nets $name
-    }
-}
-set counts [dict create added 0 resized 0 moved 0 removed 0]
-dict for {name state} $after {
-    if {![dict exists $before $name]} {
-        dict incr counts added
-    } elseif {[lindex [dict get $before $name] 0] ne [lindex $state 0]} {
-        dict incr counts resized
-    } elseif {[dict get $before $name] ne $state} {
-        dict incr counts moved
-    } else {
-        continue
-    }
-    foreach term [[$block findInst $name] getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            lappend changed_nets [$net getName]
-        }
-    }
-}
-dict for {name state} $before {
-    if {![dict exists $after $name]} {
-        dict incr counts removed
-    }
-}
-set changed_nets [lsort -unique $changed_nets]
+# Legalize and reroute
+legalize_changes $before
+lassign [eco_changes $before $pins_before] counts changed_nets
 puts $report "cells: $counts; nets whose pins changed or moved: [llength $changed_nets]"
-
-# The router does not keep the wires of unchanged nets: with only the changed nets' wires removed it routed every
-# net again over the old wires and stood at 2.7 million violations after its first pass. So every signal wire goes,
-# the global route's guides stay, and the whole design is routed again.
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
+remove_signal_wires
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 estimate_parasitics -global_routing
 write_timing $report "after repair, on global route estimates"
@@ -232,8 +119,7 @@ write_db $build/8_eco.odb
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/8_eco.spef
-read_spef -corner slow $build/8_eco.spef
-read_spef -corner fast $build/8_eco.spef
+read_parasitics $build/8_eco.spef
 write_timing $report "after the ECO, extracted"
 close $report
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/eco_setup_after.txt

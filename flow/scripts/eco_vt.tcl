@@ -1,46 +1,18 @@
 # stq closure ECO, last round: setup by Vt swaps on the routed design, which needs no new placement or routing
-source flow/settings.tcl
+source flow/scripts/eco_common.tcl
 set build $::env(FLOW_BUILD)
 set reports $::env(FLOW_REPORTS)
-set_thread_count $::env(FLOW_THREADS)
-
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-define_corners slow fast
-foreach lib [corner_libraries SS] {
-    read_liberty -corner slow $lib
-}
-foreach lib [corner_libraries FF] {
-    read_liberty -corner fast $lib
-}
 read_db $build/8_fix.odb
 
 # Parasitics and constraints, in the order of the first round
 # The second round's SPEF is read, because extract_parasitics drops the router's patches from the database,
 # which is written again here (10 of them were missing from the GDS in run signoff-8).
-read_spef -corner slow $build/8_fix.spef
-read_spef -corner fast $build/8_fix.spef
-set ::clock_tree_built 1
-foreach sdc $flow_sdc_files {
-    read_sdc $sdc
-}
-set_propagated_clock [all_clocks]
-read_spef -corner slow $build/8_fix.spef
-read_spef -corner fast $build/8_fix.spef
+read_parasitics $build/8_fix.spef
+read_constraints $build/8_fix.spef
 source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/layer_rc.tcl
 set_dont_use $dont_use_cells
 
-proc write_timing {report title} {
-    puts $report $title
-    foreach corner {slow fast} {
-        set setup [sta::worst_slack -corner $corner -max]
-        set hold [sta::worst_slack -corner $corner -min]
-        puts $report "  $corner: worst setup [format %.1f $setup] ps, worst hold [format %.1f $hold] ps"
-    }
-    puts $report "  slew misses [sta::max_slew_violation_count], capacitance misses\
-        [sta::max_capacitance_violation_count]"
-    flush $report
-}
 set report [open $reports/eco_vt_timing.txt w]
 write_timing $report "after the second round, extracted"
 report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/eco_vt_setup_before.txt

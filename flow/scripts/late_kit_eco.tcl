@@ -1,19 +1,9 @@
 # stq late kit ECO on the stock routed database
-source flow/settings.tcl
+source flow/scripts/eco_common.tcl
 set eco $::env(ECO_BUILD)
 set late_kit $::env(LATE_KIT_BUILD)
 set reports $eco/reports
 file mkdir $reports
-set_thread_count $::env(FLOW_THREADS)
-
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-define_corners slow fast
-foreach lib [corner_libraries SS] {
-    read_liberty -corner slow $lib
-}
-foreach lib [corner_libraries FF] {
-    read_liberty -corner fast $lib
-}
 
 # Banned masters
 set banned [dict create]
@@ -184,61 +174,16 @@ set db [ord::get_db]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $late_kit/rcx_patterns.rules
 write_spef $eco/9_stock.spef
-read_spef -corner slow $eco/9_stock.spef
-read_spef -corner fast $eco/9_stock.spef
-
-# Constraints
-# The port budgets' reference register is picked from the extracted arrivals, as sign-off picks it, and the SPEF
-# is read again for the SDC's output loads.
-set ::clock_tree_built 1
-foreach sdc $flow_sdc_files {
-    read_sdc $sdc
-}
-set_propagated_clock [all_clocks]
-read_spef -corner slow $eco/9_stock.spef
-read_spef -corner fast $eco/9_stock.spef
+read_parasitics $eco/9_stock.spef
+read_constraints $eco/9_stock.spef
 source $late_kit/layer_rc.tcl
 set_dont_use [concat $dont_use_cells [dict keys $banned]]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_routing_layers -clock $clock_min_routing_layer-$max_routing_layer
+set_repair_layers
 
-proc write_timing {report title} {
-    puts $report $title
-    foreach corner {slow fast} {
-        set setup [sta::worst_slack -corner $corner -max]
-        set total [sta::total_negative_slack -corner $corner -max]
-        set hold [sta::worst_slack -corner $corner -min]
-        set hold_total [sta::total_negative_slack -corner $corner -min]
-        puts $report "  $corner: worst setup [format %.1f $setup] ps, total negative setup [format %.1f $total] ps,\
-            worst hold [format %.1f $hold] ps, total negative hold [format %.1f $hold_total] ps"
-    }
-    # sta::max_fanout_violation_count crashes this OpenROAD, so fanout is left to sign-off.
-    puts $report "  slew misses [sta::max_slew_violation_count],\
-        capacitance misses [sta::max_capacitance_violation_count]"
-    flush $report
-}
 set report [open $reports/late_kit_timing.txt w]
 write_timing $report "stock layout, late kit extraction"
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/late_kit_setup_before.txt
 report_checks -path_delay min -group_path_count 5 -corner fast -digits 1 > $reports/late_kit_hold_before.txt
-
-# What the stock design holds, to find what the ECO changes
-proc instance_state {} {
-    set state [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    return $state
-}
-proc net_pins {} {
-    set pins [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        dict set pins [$net getName] [lsort [lmap term [$net getITerms] {
-            list [[$term getInst] getName] [[$term getMTerm] getName]}]]
-    }
-    return $pins
-}
 
 # Fill comes out first, so that the replacements and the repair find room.
 remove_fillers
@@ -336,80 +281,14 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 
     puts $report "hold repair stopped at its buffer cap"
 }
 
-# Legalize only what was added
-# Every stock cell that is no wider than before goes back to its stock corner, which a flipped cell of another
-# width has left, and is locked there. Detailed placement then moves only the new cells and any that grew.
-# The stock cells are set PLACED again afterwards.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-    lassign [dict get $before $name] stock_master location orient
-    if {$orient eq [$inst getOrient] && [[$inst getMaster] getWidth] <= [[$db findMaster $stock_master] getWidth]} {
-        $inst setLocation {*}$location
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-# Changes: every net whose pins changed and every net of a cell that was added, resized or moved
-set after [instance_state]
-set pins_after [net_pins]
-set changed_nets {}
-dict for {name pins} $pins_after {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-        lappend changed_nets $name
-    }
-}
-set counts [dict create added 0 resized 0 moved 0 removed 0]
-set moved {}
-dict for {name state} $after {
-    if {[dict exists $before $name]} {
-        set stock [dict get $before $name]
-        if {$stock eq $state} continue
-        if {[[[$block findInst $name] getMaster] isBlock]} {
-            error "macro $name was changed"
-        }
-        if {[lrange $stock 1 2] eq [lrange $state 1 2]} {
-            dict incr counts resized
-        } else {
-            dict incr counts moved
-            lappend moved $name
-        }
-    } else {
-        dict incr counts added
-    }
-    foreach term [[$block findInst $name] getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            lappend changed_nets [$net getName]
-        }
-    }
-}
-dict for {name state} $before {
-    if {![dict exists $after $name]} {
-        dict incr counts removed
-    }
-}
-set changed_nets [lsort -unique $changed_nets]
+# Legalize and reroute
+legalize_changes $before
+lassign [eco_changes $before $pins_before] counts changed_nets moved
 puts $report "cells, replacements included: $counts; nets whose pins changed or moved: [llength $changed_nets]"
 if {$moved ne {}} {
     puts $report "stock cells moved: [lrange [lsort $moved] 0 19]"
 }
-
-# The router does not keep the wires of unchanged nets: routed over them, it starts from millions of violations,
-# and it can stop with DRT-1231 on nets that were not touched. So every signal wire goes, the global route's
-# guides stay, and the whole design is routed again.
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
+remove_signal_wires
 global_route -end_incremental -congestion_report_file $reports/late_kit_congestion.rpt
 estimate_parasitics -global_routing
 write_timing $report "after repair, on global route estimates"
@@ -440,8 +319,7 @@ write_sdc -no_timestamp $eco/9_eco.sdc
 # Extraction after the ECO
 extract_parasitics -ext_model_file $late_kit/rcx_patterns.rules
 write_spef $eco/9_eco.spef
-read_spef -corner slow $eco/9_eco.spef
-read_spef -corner fast $eco/9_eco.spef
+read_parasitics $eco/9_eco.spef
 write_timing $report "after the ECO, late kit extraction"
 close $report
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/late_kit_setup_after.txt

@@ -1,0 +1,150 @@
+# Session set-up and change tracking shared by the closure ECO rounds and the late kit ECO
+source flow/settings.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+define_corners slow fast
+foreach lib [corner_libraries SS] {
+    read_liberty -corner slow $lib
+}
+foreach lib [corner_libraries FF] {
+    read_liberty -corner fast $lib
+}
+
+proc read_parasitics {spef} {
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
+
+# Constraints on extracted parasitics
+# The port budgets' reference register is picked from the extracted arrivals, as sign-off picks it. Picked
+# before extraction, it arrived 8.9 ps after the mean at FF, and input hold repaired to 8 ps read -0.6 ps at
+# sign-off (run signoff-5). The SPEF is read again after the SDC, whose output loads it would otherwise miss.
+proc read_constraints {spef} {
+    set ::clock_tree_built 1
+    foreach sdc $::flow_sdc_files {
+        read_sdc $sdc
+    }
+    set_propagated_clock [all_clocks]
+    read_parasitics $spef
+}
+
+proc set_repair_layers {} {
+    set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
+    set_routing_layers -clock $::clock_min_routing_layer-$::max_routing_layer
+}
+
+proc write_timing {report title} {
+    puts $report $title
+    foreach corner {slow fast} {
+        set setup [sta::worst_slack -corner $corner -max]
+        set total [sta::total_negative_slack -corner $corner -max]
+        set hold [sta::worst_slack -corner $corner -min]
+        set hold_total [sta::total_negative_slack -corner $corner -min]
+        puts $report "  $corner: worst setup [format %.1f $setup] ps, total negative setup [format %.1f $total] ps,\
+            worst hold [format %.1f $hold] ps, total negative hold [format %.1f $hold_total] ps"
+    }
+    # sta::max_fanout_violation_count crashes this OpenROAD, so fanout is left to sign-off.
+    puts $report "  slew misses [sta::max_slew_violation_count],\
+        capacitance misses [sta::max_capacitance_violation_count]"
+    flush $report
+}
+
+# What the design holds, to find what an ECO changes
+proc instance_state {} {
+    set state [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $state
+}
+
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set pins [$net getName] [lsort [lmap term [$net getITerms] {
+            list [[$term getInst] getName] [[$term getMTerm] getName]}]]
+    }
+    return $pins
+}
+
+# Legalize only what was added or widened
+# Every earlier cell that is no wider than before goes back to its earlier corner, which a flipped cell of
+# another width has left, and is locked there, so detailed placement moves only new cells and those that grew.
+# Locked before the repair, a cell sized up kept its place over its neighbour.
+proc legalize_changes {before} {
+    set db [ord::get_db]
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+        lassign [dict get $before $name] master location orient
+        if {$orient eq [$inst getOrient] && [[$inst getMaster] getWidth] <= [[$db findMaster $master] getWidth]} {
+            $inst setLocation {*}$location
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Cells added, resized, moved and removed since before, and the nets to route again: every net whose pins
+# changed and every net of a cell that was added, resized or moved. Returns {counts nets moved_cells}.
+proc eco_changes {before pins_before} {
+    set block [ord::get_db_block]
+    set after [instance_state]
+    set changed_nets {}
+    dict for {name pins} [net_pins] {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+            lappend changed_nets $name
+        }
+    }
+    set counts [dict create added 0 resized 0 moved 0 removed 0]
+    set moved {}
+    dict for {name state} $after {
+        if {[dict exists $before $name]} {
+            set earlier [dict get $before $name]
+            if {$earlier eq $state} continue
+            if {[[[$block findInst $name] getMaster] isBlock]} {
+                error "macro $name was changed"
+            }
+            if {[lrange $earlier 1 2] eq [lrange $state 1 2]} {
+                dict incr counts resized
+            } else {
+                dict incr counts moved
+                lappend moved $name
+            }
+        } else {
+            dict incr counts added
+        }
+        foreach term [[$block findInst $name] getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend changed_nets [$net getName]
+            }
+        }
+    }
+    dict for {name state} $before {
+        if {![dict exists $after $name]} {
+            dict incr counts removed
+        }
+    }
+    return [list $counts [lsort -unique $changed_nets] $moved]
+}
+
+# The router does not keep the wires of unchanged nets: with only the changed nets' wires removed it routed every
+# net again over the old wires and stood at 2.7 million violations after its first pass, and it can stop with
+# DRT-1231 on nets that were not touched. So every signal wire goes, the global route's guides stay, and the
+# whole design is routed again.
+proc remove_signal_wires {} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
