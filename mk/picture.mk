@@ -6,7 +6,7 @@ PICTURE_PNG ?= doc/img/stq_routed.png
 .PHONY: picture
 picture: $(PICTURE_DB)
 	@mkdir -p $(BUILD)/picture
-	PICTURE_DB=$(PICTURE_DB) PICTURE_DEF=$(BUILD)/picture/layout.def \
-		timeout 600 openroad -no_init -threads 1 -exit scripts/layout_picture.tcl > $(BUILD)/picture/def.log 2>&1
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(BUILD)/picture/layout.def PICTURE_PNG=$(PICTURE_PNG) \
-		timeout 600 $(PYTHON_EXE) scripts/layout_picture.py
+	PICTURE_DB=$(PICTURE_DB) PICTURE_SHAPES=$(BUILD)/picture/shapes.txt \
+		timeout 600 openroad -no_init -threads 1 -exit scripts/layout_picture.tcl > $(BUILD)/picture/shapes.log 2>&1
+	PICTURE_SHAPES=$(BUILD)/picture/shapes.txt PICTURE_PNG=$(PICTURE_PNG) \
+		timeout 300 $(PYTHON_EXE) scripts/layout_picture.py

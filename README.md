@@ -4,7 +4,7 @@
 
 ![Routed stq](doc/img/stq_routed.png)
 
-The picture is the routed design after the last closure ECO round (run `vt-3`), drawn by `make picture`. The hatched corner at the top right is the notch, and the M8 and M9 supply mesh covers the rest.
+The picture is the floorplan of the routed stock design from run `rebuild-3` (the release 1.0 rebuild), drawn by `make picture`. The 16 macros are outlined and labelled with their role and bank, the standard cells are coloured by unit, and the hatched corner at the top right is the notch. The supply mesh and the routing are left out. Flat synthesis leaves most gates without a hierarchical name, so a gate takes the colour of the unit whose registers or macro pins it drives.
 
 **Release 1.0** is commit `7cb8dc7`. Both levels are signed off: `signoff run --release` gives SIGNOFF PASS on `stq`, the stock design after its closure ECO (run `release-stq-1`, 29 checks passed), and on `stq_eco`, the same design carried through the late kit's ECO (run `release-eco-1`, 30 checks passed). The stock figures come from the flow of commit `d62ec7c` (runs `signoff-9` and `release-stq-1`, the latter at commit `ca26d29`, which differs from `7cb8dc7` only in `stq_eco`'s pending rows and record), and the late kit figures from the ECO script of the same commit on the signed-off stock database (runs `late-eco-4`, `signoff-eco-2` and `release-eco-1`); the later commits change only records, documents and the message that one bad input of the four-state reset check is expected to give. One of the project's own checks still fails: the four-state reset check on the netlist, whose unknowns a proof shows to be pessimism. It stands in `signoff/pending` with its cause, so release 1.0 is signed off by `signoff` at both levels but not by every one of the project's own checks. The stock stages up to detailed routing come from `make signoff` in a clean clone with an empty build folder (`rebuild-1`), reused by their content stamps, and the ECO rounds, the late kit ECO and the sign-offs ran in the same clone after each fix. Since then `make signoff`, run as one command from an empty build folder at commit `5ace376` (`rebuild-3`), rebuilt `stq` to GDS with the same stage figures and gave SIGNOFF PASS at `stq` (29 checks, record 19 of 19); the same command then carried it through the late kit ECO (same figures as `late-eco-4`) and gave SIGNOFF PASS at `stq_eco` (30 checks, record 20 of 20), and ended after 5 h 34 min failing only on the four-state reset check (`runs/release.rst`). The runs are recorded in `runs/` (`runs/release.rst` for the late kit ECO and the release).
 
