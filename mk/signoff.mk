@@ -2,10 +2,12 @@
 # the stock block from synthesis to GDS, then the late kit ECO on a copy of its routed database.
 #   stq      the stock block (signoff/stq.toml)
 #   stq_eco  the block after the late kit ECO (signoff/stq_eco.toml)
-# Sign-off of the stock block and the ECO build run side by side (four and eight threads). Every part runs even
-# when one before it fails, and the target fails at the end if any part failed.
+# Sign-off of the stock block and the ECO build run side by side (four and eight threads), then stq_eco's sign-off
+# on eleven. Every part runs even when one before it fails, and the target fails at the end if any part failed.
 
 SIGNOFF_RUN_THREADS ?= 4
+# stq_eco's sign-off runs alone, so it takes more jobs
+SIGNOFF_ECO_THREADS ?= 11
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
 
@@ -15,7 +17,7 @@ signoff-stq: $(FLOW_BUILD)/9_final.gds
 	signoff run signoff/stq.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_RUN_THREADS)
 
 signoff-stq-eco: $(ECO_BUILD)/9_eco.gds $(ECO_BUILD)/changed_instances.txt
-	signoff run signoff/stq_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_RUN_THREADS)
+	signoff run signoff/stq_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_ECO_THREADS)
 
 signoff:
 	@status=0; \
