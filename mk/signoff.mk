@@ -2,10 +2,10 @@
 # the stock block from synthesis to GDS, then the late kit ECO on a copy of its routed database.
 #   stq      the stock block (signoff/stq.toml)
 #   stq_eco  the block after the late kit ECO (signoff/stq_eco.toml)
-# Sign-off of the stock block and the ECO build run side by side (four and eight threads), then stq_eco's sign-off
+# Sign-off of the stock block and the ECO build run side by side (six and eight threads), then stq_eco's sign-off
 # on eleven. Every part runs even when one before it fails, and the target fails at the end if any part failed.
 
-SIGNOFF_RUN_THREADS ?= 4
+SIGNOFF_RUN_THREADS ?= 6
 # stq_eco's sign-off runs alone, so it takes more jobs
 SIGNOFF_ECO_THREADS ?= 11
 # --record renews runs/signoff.csv after a change that moves the main figures
