@@ -114,8 +114,9 @@ check-reset: $(CHECKS_BUILD)/rtl/reset.log $(CHECK_DIR)/reset.log
 	@for log in $^; do echo "$$log: $$(grep '^RESET' $$log)"; done
 
 # Reset proof on the synthesized netlist
-# The four-state check above reports the AXI handshake outputs as unknown, because a gate in their cone reads a
-# signal and its inverse. This proof shows that the outputs after reset do not depend on the initial flop values.
+# The four-state check above keeps an output unknown when a gate in its cone reads a signal and its inverse, as
+# the one-hot recoding of u_csr.state did. This proof shows that the AXI handshake outputs after reset do not
+# depend on the initial flop values, whatever the simulation makes of such a gate.
 # It runs with its bad input, in checks but not in ci.
 # FLOW_BUILD is set in flow.mk, which is read after this file, so the netlist path is spelled out.
 SYNTH_NETLIST ?= $(BUILD)/flow/1_synth.v
@@ -178,8 +179,8 @@ case-scan-enable-open: check-tools $(CHECKS_BUILD)/cells.v
 		$(CASES_BUILD)/scan_enable_open/stq.v $(CHECKS_BUILD)/cells.v $(SCAN_SOURCES) \
 		&& timeout 1800 vvp -n $(CASES_BUILD)/scan_enable_open/scan.vvp +chains=$(CASES_BUILD)/scan_enable_open/chains.txt)
 
-# The good netlist fails the four-state check too, on the AXI handshake outputs (pessimism, see the reset proof), so
-# this case looks for the output that its bad input leaves unreset.
+# The case looks for the output that its bad input leaves unreset, so that a failure for another reason is not
+# taken for a catch.
 case-reset-valid-unreset: check-tools $(CHECKS_BUILD)/cells.v
 	$(call expect_failure,reset_valid_unreset,control output dr_valid is x,$(call CASE_NETLIST,reset_valid_unreset) \
 		&& timeout 600 iverilog -g2012 -s reset_tb -o $(CASES_BUILD)/reset_valid_unreset/reset.vvp \
