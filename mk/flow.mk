@@ -9,7 +9,9 @@ SIGNOFF_CONFIG ?= signoff/stq.toml
 
 ORFS_WORK := $(abspath $(FLOW_BUILD)/orfs)
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/stq/base
-ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+# OpenROAD-flow-scripts runs one job at a time, as in a make without -j. Under make -j (make ci) its rule for
+# 1_2_yosys.v and 1_2_yosys.sdc, two targets of one recipe, ran synthesis twice.
+ORFS := $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk \
 	WORK_HOME=$(ORFS_WORK) NUM_CORES=$(FLOW_THREADS) \
 	OPENROAD_EXE=$(shell command -v openroad) YOSYS_EXE=$(shell command -v yosys) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
