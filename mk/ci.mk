@@ -1,6 +1,8 @@
 # Checks run on every landing: function and coverage on the RTL, and the flow through global placement
 
-SIGNOFF_THREADS := 4
+# CI's own runs take every core: signoff's verdicts, and the checks' results on the placed database, do not depend on
+# how many threads they run on. The flow's stages keep FLOW_THREADS, on which their results may depend.
+CI_THREADS := $(shell nproc)
 
 .PHONY: ci ci-function
 
@@ -8,4 +10,4 @@ ci:
 	$(MAKE) -j 2 --output-sync=target ci-function ci-flow
 
 ci-function:
-	signoff run signoff/stq.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+	signoff run signoff/stq.toml -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function

@@ -141,7 +141,7 @@ check-cases: $(FLOW_BUILD)/5_place.odb
 
 # Continuous integration: the flow through placement, then its checks and the early sign-off
 ci-flow: $(FLOW_BUILD)/5_place.odb
-	$(CHECK_CONSTRAINTS)
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/5_place.odb -j $(FLOW_THREADS) --out $(FLOW_BUILD)/signoff_early
+	$(subst -threads $(FLOW_THREADS),-threads $(CI_THREADS),$(CHECK_CONSTRAINTS))
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/5_place.odb -j $(CI_THREADS) --out $(FLOW_BUILD)/signoff_early
 	$(CHECK_FLOORPLAN)
 	$(MAKE) --no-print-directory check-cases
