@@ -6,8 +6,10 @@ CI_THREADS := $(shell nproc)
 
 .PHONY: ci ci-function
 
+# The function checks need only the sources, so they run beside synthesis; the checks of the placed design then run
+# side by side (ci-flow)
 ci:
-	$(MAKE) -j 2 --output-sync=target ci-function ci-flow
+	$(MAKE) -j 5 --output-sync=target ci-function ci-flow
 
 ci-function:
 	signoff run signoff/stq.toml -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function

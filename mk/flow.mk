@@ -40,7 +40,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE synth floorplan pdn scan place check-floorplan check-constraints check-cases ci-flow
+.PHONY: FORCE synth floorplan pdn scan place check-floorplan check-constraints check-cases ci-flow ci-constraints ci-early
 
 # Synthesis
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
@@ -139,9 +139,12 @@ check-cases: $(FLOW_BUILD)/5_place.odb
 	else echo "$$log: the bad input was not caught"; status=1; fi; \
 	exit $$status
 
-# Continuous integration: the flow through placement, then its checks and the early sign-off
-ci-flow: $(FLOW_BUILD)/5_place.odb
+# Continuous integration: the flow through placement, then its checks and the early sign-off, side by side under
+# make -j. They only read the placed database, so they take CI_THREADS (mk/ci.mk).
+ci-flow: ci-constraints ci-early check-floorplan check-cases
+
+ci-constraints: $(FLOW_BUILD)/5_place.odb
 	$(subst -threads $(FLOW_THREADS),-threads $(CI_THREADS),$(CHECK_CONSTRAINTS))
+
+ci-early: $(FLOW_BUILD)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/5_place.odb -j $(CI_THREADS) --out $(FLOW_BUILD)/signoff_early
-	$(CHECK_FLOORPLAN)
-	$(MAKE) --no-print-directory check-cases

@@ -54,7 +54,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/stq.toml --only lock,design,bench,coverage,mutants`, then synthesis and the flow through placement, the check that nothing is unconstrained and every constraint matches, `signoff run --early` on the placed database, and `scripts/check_floorplan.tcl` with its bad inputs. In a clean clone of commit `5ace376` it took 29.1 minutes on a machine shared with a rebuild of the flow (37.9 minutes for `69a5414` on the previous machine); most of it is timing-driven global placement, which the flow and CI share, and the mutant runs, which the counter run lengthened. That is over the 20 minutes aimed at.
+It runs `signoff run signoff/stq.toml --only lock,design,bench,coverage,mutants` beside synthesis and the flow through placement, then side by side the check that nothing is unconstrained and every constraint matches, `signoff run --early` on the placed database, and `scripts/check_floorplan.tcl` with its bad inputs. These parts take every core (`CI_THREADS`, from `nproc`); the flow's stages keep their eight threads. In a clean clone of commit `5ace376` it took 29.1 minutes on a machine shared with a rebuild of the flow (37.9 minutes for `69a5414` on the previous machine); most of it is timing-driven global placement, which the flow and CI share, and the mutant runs, which the counter run lengthened. That is over the 20 minutes aimed at.
 
 Outside CI:
 
