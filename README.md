@@ -54,7 +54,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/stq.toml --only lock,design,bench,coverage,mutants` beside synthesis and the flow through placement, then side by side the check that nothing is unconstrained and every constraint matches, `signoff run --early` on the placed database, and `scripts/check_floorplan.tcl` with its bad inputs. These parts take every core (`CI_THREADS`, from `nproc`); the flow's stages keep their eight threads. In a clean clone of commit `5ace376` it took 29.1 minutes on a machine shared with a rebuild of the flow (37.9 minutes for `69a5414` on the previous machine); most of it is timing-driven global placement, which the flow and CI share, and the mutant runs, which the counter run lengthened. That is over the 20 minutes aimed at.
+It runs `signoff run signoff/stq.toml --only lock,design,bench,coverage,mutants` beside synthesis and the flow through placement, then side by side the check that nothing is unconstrained and every constraint matches, `signoff run --early` on the placed database, and `scripts/check_floorplan.tcl` with its bad inputs. The function checks take the cores that placement leaves (`nproc` less its eight threads), and the checks of the placed design take every core; the flow's stages keep their eight threads. In a clean clone of commit `7fd099d` with an empty HOME it passed in 24.0 minutes on this 15-core machine, beside an 8-thread flow run (`ci-s10`; 29.1 minutes for `5ace376` before the changes). Most of it is synthesis and timing-driven global placement, which the flow and CI share. Timed on their own, the parts add up to 18 to 21 minutes, an estimate that no idle-machine trial has confirmed (`runs/release_1_1.rst`).
 
 Outside CI:
 
