@@ -22,12 +22,13 @@ report_check_types -max_slew -max_capacitance -violators > $reports/eco_slew_bef
 # Repair
 # The first round repaired slew before its full reroute, on nets whose new wires it could not see, and one
 # 108-load net came out 8 ps over the limit at FF (run signoff-6). Here the wires are real, so only nets that
-# miss or come near the limit are buffered.
+# miss or come near the limit are buffered. The reroute below still moves them: an 86-load net at 287 ps, just
+# short of a 10% margin, came out at 325 ps (run rebuild-4), so the margin is 20%.
 remove_fillers
 set before [instance_state]
 set pins_before [net_pins]
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 
 # Legalize and reroute
 legalize_changes $before
