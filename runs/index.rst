@@ -478,3 +478,39 @@ typical-only view and are estimates.
      - 0 judged markers
      - 9,473
      - ``release.rst``
+   * - ``reset-synth-1``
+     - four-state reset testbench on the synthesized netlists of 1.0 (fails, 160 unknown samples) and with ``u_csr.state`` kept binary (passes)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,850
+     - ``release_1_1.rst``
+   * - ``eco-common-1``
+     - shared ECO set-up and the write clock step on ``rebuild-3``'s routed database, stopped before the repair
+     - -35.2 (SS, routed)
+     - -56.4
+     - -5.5 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_1.rst``
+   * - ``ci-s10``
+     - CI in a clean clone of ``7fd099d`` with an empty HOME, beside an 8-thread flow run: passed in 24.0 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_1.rst``
+   * - ``rebuild-4``
+     - ``make signoff SIGNOFF_FLAGS=--record`` as one command from an empty build folder at ``05ff836``: synthesis to GDS, closure ECO, whole ``signoff run`` of ``stq``: SIGNOFF FAIL on slew (0.3248 ns at FF on 9 pins); late kit ECO stopped by hand
+     - +47.6 (SS)
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0 judged markers
+     - 9,477
+     - ``release_1_1.rst``

@@ -119,3 +119,91 @@ Both passed. Most of the time is synthesis and timing-driven global
 placement, which CI shares with the flow. Timed on their own beside the same
 kind of 8-thread run, they took 219 s and 602 s, and the parts add up to 18
 to 21 minutes. That is an estimate, since no trial ran on an idle machine.
+
+Rebuild from an empty build folder (``rebuild-4``)
+--------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` was run as one command in a clean
+clone of ``05ff836`` with an empty build folder. The flow stages took 3 h 59
+min on 8 threads, beside the CI trials above:
+
+.. code-block:: text
+
+   1_synth 200 s   5_1_global 654 s   5_place 71 s   6_cts 353 s   6_hold 257 s
+   7_groute 626 s  8_route 3496 s     8_eco 4401 s   8_fix 3981 s  8_vt 206 s
+   9_final 60 s    9_gds 15 s         (floorplan, grid and scan 6 s together)
+
+Up to detailed routing the new netlist behaves as the old one did. Setup at
+SS is +63.4 ps after placement (+70.2 in ``rebuild-3``), +38.4 ps after the
+tree's setup repair, and +19.0 ps after the repair on global route estimates
+(+19.1), with no overflow. Detailed routing ends with no violation.
+
+The flow's timing differs from sign-off's in one way that mattered here. The
+flow's functional view leaves ``scan_en`` free, so that its net is buffered
+for its real load, while sign-off holds it at 0 in the functional mode and at
+1 in the shift mode. After the closure ECO's first round the flow read
+-58.5 ps at SS. Every path under 0 ps ran from ``scan_en`` through its buffer
+tree to the ``SE`` pins of the register files' read clock gates, and the hold
+repair had put a ``BUFx2`` into the trunk of that tree for a hold check from
+``scan_en`` that sign-off does not make. A timing session on the same
+database with ``scan_en`` at 0, as sign-off times it, read:
+
+.. code-block:: text
+
+   8_eco, flow view (scan_en free)
+     slow: worst setup -58.5 ps, total negative setup -1733.2 ps, worst hold 25.4 ps
+   8_eco, scan_en at 0 as sign-off holds it
+     slow: worst setup 47.0 ps, total negative setup 0.0 ps, worst hold 25.4 ps
+
+So the closure ECO left the functional paths with more setup slack than in
+release 1.0, whose first round ended at +19.1 ps with every ``scan_en`` path
+above that. The Vt step then moved 37 cells on ``scan_en`` paths to SLVT,
+which sign-off does not need, and ended at -38.5 ps in the flow's view.
+
+The second round found 2 nets over the slew limit and buffered them, but its
+full reroute moved an 86-load net (driver ``load_slew13444``, a ``BUFx16f``)
+from 0.287 ns to 0.3248 ns of slew at its far loads, over the 0.32 ns limit
+on 9 pins. Before the reroute the net was just under the round's 10% margin.
+Moving the driver to SLVT, which keeps the wires, was tried in a timing
+session and took only 3.1 ps off (0.3216 ns on 6 pins).
+
+The command's whole ``signoff run signoff/stq.toml --record`` on this
+database took 40 minutes on 6 jobs and ends:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 533 s
+           fail slew/func/FF: 9 pins over; worst _074357_/B 0.3248 ns (at most 0.32), _073898_/B 0.3245 ns (at most 0.32)
+           fail slew/shift/FF: 9 pins over; worst _074357_/B 0.3248 ns (at most 0.32), _073898_/B 0.3245 ns (at most 0.32)
+   PASS  slack        39 of 39 items passed, 540 s
+   PASS  clocks       16 of 16 items passed, 2131 s
+   SIGNOFF FAIL stq (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +47.6 ps at SS, on ``u_commit.flush_seq[0]`` into bank 0's low
+forwarding register file *(estimate)*, and hold +10.2 ps at FF. Power is 73.6
+mW at TT *(estimate)*, with 65,251 placed cells and 537,588 um of wire. The
+record it wrote is not kept, since the run failed.
+
+The project's checks on the same database, run by hand at low priority as
+soon as the GDS was written, gave: the four-state reset check passes on the
+RTL and on the netlist (17 control outputs known for 32 cycles after reset),
+the reset proof passes, scan shift passes on all 16 chains (10,066 scan
+flops), SLVT is 7,661 of 65,251 standard cells (11.7%), and the clock check
+passes at FF (``clk`` skew 69.8 ps) but fails at SS:
+
+.. code-block:: text
+
+   clk  SS registers  9986 pins: min  282.5 max  382.9 mean  318.6 skew  100.4 ps FAIL
+   clk  SS wclk         16 pins: min  292.6 max  317.8 mean  307.6, window  286.8 to  350.5 ps PASS
+   clk  SS rclk         16 pins: min  243.3 max  288.8 mean  262.2, window  239.0 to  318.6 ps PASS
+
+The latest registers are the tag flops behind the entry clock gates of
+``g_bank[2]`` entries 8 and 11. Every bad input of these checks failed as it
+should.
+
+The late kit ECO ran beside the sign-off. Under the late kit's extraction the
+stock design read -56.2 ps at SS in the flow's view (the ``scan_en`` paths
+again), and 29 banned cells were replaced. The ECO was stopped by hand after
+its repair, as its detailed route began, to give its cores to the test below, and the
+command was stopped with it once the stock sign-off had ended. So ``stq_eco``
+was not built or signed off in this run.
