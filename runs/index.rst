@@ -514,3 +514,12 @@ typical-only view and are estimates.
      - 0 judged markers
      - 9,477
      - ``release_1_1.rst``
+   * - ``fix-margin-1``
+     - closure ECO second round with a 20% slew margin and the Vt step, on a copy of ``rebuild-4``'s first-round database
+     - +52.1 (SS, ``scan_en`` at 0)
+     - 0
+     - +9.0 (FF)
+     - n/a
+     - 0
+     - n/a
+     - ``release_1_1.rst``

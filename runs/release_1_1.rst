@@ -207,3 +207,27 @@ again), and 29 banned cells were replaced. The ECO was stopped by hand after
 its repair, as its detailed route began, to give its cores to the test below, and the
 command was stopped with it once the stock sign-off had ended. So ``stq_eco``
 was not built or signed off in this run.
+
+Second round with a 20% slew margin (``fix-margin-1``)
+------------------------------------------------------
+
+The second round was run again, with its slew margin raised from 10% to 20%,
+on a copy of ``rebuild-4``'s first-round database (``8_eco.odb``) on 8
+threads, followed by the Vt step. It buffered 26 nets with 29 cells (2 nets
+with 2 cells at 10%), and its full reroute ended with no routing violation:
+
+.. code-block:: text
+
+   after the second round, extracted
+     slow: worst setup -72.0 ps, total negative setup -2150.4 ps, worst hold 26.4 ps
+     fast: worst setup 123.6 ps, total negative setup 0.0 ps, worst hold 9.0 ps
+     slew misses 0, capacitance misses 0
+   after the Vt swaps, same wires
+     slow: worst setup -42.3 ps, total negative setup -46.8 ps, worst hold 26.4 ps
+     slew misses 0, capacitance misses 0
+
+The setup figures are again those of the ``scan_en`` paths in the flow's
+view. With ``scan_en`` at 0, as sign-off times it, the second round's
+database reads +52.1 ps of setup at SS and +9.0 ps of hold at FF, with no
+slew or capacitance miss. This test was not carried through final, GDS and sign-off,
+so the next ``make signoff`` is the first to run the change to its end.

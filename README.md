@@ -42,7 +42,7 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review tabl
 
 Open:
 
-- slew on `rebuild-4`: one 86-load net left the closure ECO's second-round reroute at 0.3248 ns at FF on 9 pins (at most 0.32). It was at 0.287 ns before the reroute, just short of the round's 10% margin. The round now repairs with a 20% margin, which has not yet run through a whole `make signoff`;
+- slew on `rebuild-4`: one 86-load net left the closure ECO's second-round reroute at 0.3248 ns at FF on 9 pins (at most 0.32). It was at 0.287 ns before the reroute, just short of the round's 10% margin. The round now repairs with a 20% margin. Run on a copy of `rebuild-4`'s first-round database (`fix-margin-1`), it buffered 26 nets and left no slew or capacitance miss after its reroute, with +52.1 ps of setup at SS in sign-off's view, but it has not yet run through a whole `make signoff`;
 - clock skew on `rebuild-4`: the project's clock check reads 100.4 ps of `clk` register skew at SS against the plan's 100 ps target (69.8 ps at FF passes). The latest registers are the tag flops behind the entry clock gates of `g_bank[2]` entries 8 and 11. Sign-off's own clock checks pass;
 - the late kit ECO and the sign-off of `stq_eco` have not been run to the end on release 1.1's stock design, and the late kit's cost on it is not yet measured in sign-off's view;
 - release 1.1 has no release run yet, and `make signoff` has not yet passed as one command on it;
