@@ -6,7 +6,7 @@
 
 The picture is the floorplan of the routed stock design from run `rebuild-4` (release 1.1), drawn by `make picture`. The 16 macros are outlined and labelled with their role and bank, the standard cells are coloured by unit, and the hatched corner at the top right is the notch. The supply mesh and the routing are left out. Flat synthesis leaves most gates without a hierarchical name, so a gate takes the colour of the unit whose registers or macro pins it drives.
 
-**Release 1.1** is in progress and not signed off. It keeps `u_csr.state` in its binary encoding, so that the project's four-state reset check passes on the netlist (store queue design plan, section RTL freeze), and rebuilds and re-closes both levels from synthesis. `make signoff SIGNOFF_FLAGS=--record`, run as one command in a clean clone of `05ff836` with an empty build folder (`rebuild-4`), rebuilt `stq` to GDS in 3 h 59 min. The four-state reset check now passes on its netlist, and sign-off passed 27 checks, setup and hold among them, but failed on slew: the closure ECO's second-round reroute left one net 4.8 ps over the limit at FF. The project's clock check also reads 0.4 ps over the plan's skew target at SS. Both stand in `signoff/pending`, and the second round now repairs slew with a wider margin (`runs/release_1_1.rst`). The late kit ECO was stopped as its detailed route began, so that the second round with the wider margin could be tried on its cores, so `stq_eco` has not been signed off on the new stock design. Release 1.0 stays the signed-off release.
+**Release 1.1** is in progress and not signed off. It keeps `u_csr.state` in its binary encoding, so that the project's four-state reset check passes on the netlist (store queue design plan, section RTL freeze), and rebuilds and re-closes both levels from synthesis. `make signoff SIGNOFF_FLAGS=--record`, run as one command in a clean clone of `05ff836` with an empty build folder (`rebuild-4`), rebuilt `stq` to GDS in 3 h 59 min. The four-state reset check now passes on its netlist, and sign-off passed 27 checks, setup and hold among them, but failed on slew: the closure ECO's second-round reroute left one net 4.8 ps over the limit at FF. The project's clock check also reads 0.4 ps over the plan's skew target at SS. Both stand in `signoff/pending`, and the second round now repairs slew with a wider margin (`runs/release_1_1.rst`). The late kit ECO was stopped as its detailed route began, to give its cores to a trial of the second round with the wider margin, and `stq_eco` has not been signed off on the new stock design. Release 1.0 stays the signed-off release.
 
 **Release 1.0** is commit `7cb8dc7`. `signoff run --release` gave SIGNOFF PASS on `stq` (run `release-stq-1`) and on `stq_eco` (run `release-eco-1`). It is rebuilt by `make signoff` in a clean clone of `5ace376`, which differs from `7cb8dc7` only in records and in the message that one bad input of the four-state reset check is expected to print: that run (`rebuild-3`) gave the recorded figures and SIGNOFF PASS at both levels in 5 h 34 min, and failed only on the four-state reset check, which release 1.1 removes at its cause (`runs/release.rst`).
 
