@@ -523,3 +523,21 @@ typical-only view and are estimates.
      - 0
      - n/a
      - ``release_1_1.rst``
+   * - ``skew-probe-1``
+     - three late entry clock gates to SLVT on ``rebuild-4``'s final database, clock skew measured
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_1.rst``
+   * - ``skew-vt-1``
+     - Vt step with the clock gate swaps, on ``fix-margin-1``'s second-round database
+     - -42.3 (SS, flow's view)
+     - -46.8
+     - +6.9 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_1.rst``

@@ -231,3 +231,54 @@ view. With ``scan_en`` at 0, as sign-off times it, the second round's
 database reads +52.1 ps of setup at SS and +9.0 ps of hold at FF, with no
 slew or capacitance miss. This test was not carried through final, GDS and sign-off,
 so the next ``make signoff`` is the first to run the change to its end.
+
+Clock skew at the entry clock gates (``skew-probe-1``, ``skew-vt-1``)
+---------------------------------------------------------------------
+
+The three latest register groups of ``rebuild-4`` at SS sit behind the clock
+gates of ``g_bank[2]`` entries 8 and 11 and of store port 1's copy for bank 2.
+Their trace shows the cause. The tree builder balances each gated branch as a
+whole, and the registers of one entry lie up to 100 um from its gate, so one
+BUFx8 drives a 10-pin net down to a leaf buffer far away:
+
+.. code-block:: text
+
+   clkbuf_1_1_0_g_bank[2]...g_entry[8].entry_clk/Y   332.4 ps  slew  73.6  BUFx8_ASAP7_75t_SL at (64.9, 116.9)
+   clkbuf_3_6__f_g_bank[2]...g_entry[8].entry_clk/A  371.5 ps  slew 134.1  BUFx12_ASAP7_75t_SL at (79.7, 21.3)
+   g_bank[2].u_bank.g_entry[8].entry_tag[3]/CLK      409.2 ps (late), 382.9 ps (mean)
+
+Every clock buffer is SLVT already, but the clock gates are RVT. A gate of
+another Vt keeps footprint and pins, so the routed wires stay valid. In
+``skew-probe-1``, on ``rebuild-4``'s final database with its extraction, the
+three gates were swapped to SLVT and the clock check's measure read again:
+100.4 ps of register skew fell to 88.8 ps at SS.
+
+The Vt step of the closure ECO now does this before its setup swaps. It
+moves to SLVT the gates of branches whose registers arrive more than 90 ps
+after the earliest register, in the slow corner's late arrivals, which run
+about 6% above the mean that the clock check reads. In ``skew-vt-1`` the step
+ran on ``fix-margin-1``'s second-round database, on 8 threads as in the flow:
+
+.. code-block:: text
+
+   clk register skew at SS, late arrivals: 107.2 ps
+   clock gate to SLVT: g_store[1].u_port.g_bank_copy[2].u_copy_gate.u_icg
+   clock gate to SLVT: g_bank[2].u_bank.g_entry[11].u_gate.u_icg
+   clock gate to SLVT: g_bank[2].u_bank.g_entry[8].u_gate.u_icg
+   clk register skew at SS after the gate swaps, late arrivals: 94.4 ps
+   after the Vt swaps, same wires
+     slow: worst setup -42.3 ps, total negative setup -46.8 ps, worst hold 19.2 ps
+     fast: worst setup 133.8 ps, total negative setup 0.0 ps, worst hold 6.9 ps
+
+The project's clock check on that database:
+
+.. code-block:: text
+
+   clk  SS registers  9986 pins: min  281.1 max  370.3 mean  317.5 skew   89.2 ps PASS
+   clk  FF registers  9986 pins: min  182.7 max  248.3 mean  205.9 skew   65.6 ps PASS
+
+Before the swaps the same database read 100.7 ps at SS. The earlier branches
+also launch earlier, so the worst hold in the flow's view fell from 9.0 to
+6.9 ps at FF, on a scan shift path from a register behind one of the swapped
+gates. Setup is unchanged. This database was not carried through final, GDS
+and sign-off.

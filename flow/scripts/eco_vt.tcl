@@ -17,6 +17,64 @@ set report [open $reports/eco_vt_timing.txt w]
 write_timing $report "after the second round, extracted"
 report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/eco_vt_setup_before.txt
 
+# Clock skew
+# The tree builder balances a gated branch as a whole, and an entry's registers can lie 100 um from its clock
+# gate, so a few gated branches end late at SS: 100.4 ps of clk register skew on rebuild-4, over the plan's 100.
+# The gates of branches more than 90 ps behind the earliest register go to SLVT. That keeps footprint and wires,
+# and took 11.6 ps off the three late branches of rebuild-4 (run skew-probe-1). The arrivals are the slow
+# corner's late ones, 6% longer than the mean that the clock check reads.
+set skew_target 90
+proc register_clock_arrivals {} {
+    set arrivals {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
+        if {![$master isBlock] && ![string match ICG* [$master getName]]} {
+            lappend arrivals [list [get_property $pin arrival_max_rise] $pin]
+        }
+    }
+    return [lsort -real -index 0 $arrivals]
+}
+
+proc clock_gate_of {pin} {
+    while {1} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {$driver eq ""} {
+            return ""
+        }
+        set cell [get_cells -of_objects $driver]
+        if {[string match ICG* [get_property $cell ref_name]]} {
+            return $cell
+        }
+        set pin [get_pins -of_objects $cell -filter "direction == input"]
+    }
+}
+
+set arrivals [register_clock_arrivals]
+set earliest [lindex $arrivals 0 0]
+puts $report [format "clk register skew at SS, late arrivals: %.1f ps" [expr {[lindex $arrivals end 0] - $earliest}]]
+set late_gates {}
+foreach entry $arrivals {
+    lassign $entry arrival pin
+    if {$arrival > $earliest + $skew_target} {
+        set gate [clock_gate_of $pin]
+        if {$gate eq ""} {
+            puts $report "late register without a clock gate: [get_full_name $pin]"
+        } else {
+            dict set late_gates [get_full_name $gate] [sta::sta_to_db_inst $gate]
+        }
+    }
+}
+set db [ord::get_db]
+dict for {name inst} $late_gates {
+    if {[regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> base]} {
+        puts $report "clock gate to SLVT: $name"
+        $inst swapMaster [$db findMaster ${base}SL]
+    }
+}
+set arrivals [register_clock_arrivals]
+puts $report [format "clk register skew at SS after the gate swaps, late arrivals: %.1f ps" \
+    [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]]
+
 # Vt swaps
 # Every full reroute after a repair took 20 to 27 ps of setup back (runs eco-3 and fix-1). A cell of another Vt
 # has the same footprint and pins, so the routed wires stay as they are and the extraction stays valid.
