@@ -3,19 +3,19 @@ stq,bench_drain_per_kcycle,1000
 stq,bench_load_latency_cycles,6
 stq,bench_search_per_kcycle,3000
 stq,bench_store_write_per_kcycle,2000
-stq,cell_area_um2,9464.01
+stq,cell_area_um2,9482.83
 stq,core_area_um2,23294.4
 stq,die_area_um2,23962.5
-stq,excepted_endpoints,320
+stq,excepted_endpoints,324
 stq,exceptions,15
-stq,hold_slack_ns,0.008688
+stq,hold_slack_ns,0.006947
 stq,max_delays_ns,1.176
 stq,period_ns,1.176
-stq,power_mw,73.4875
-stq,setup_slack_ns,0.026319
-stq,synth_cells,58415
-stq,timed_endpoints,42975
-stq,wire_length_um,532888
+stq,power_mw,73.5829
+stq,setup_slack_ns,0.052079
+stq,synth_cells,58417
+stq,timed_endpoints,42973
+stq,wire_length_um,537672
 stq_eco,bench_drain_per_kcycle,1000
 stq_eco,bench_load_latency_cycles,6
 stq_eco,bench_search_per_kcycle,3000
