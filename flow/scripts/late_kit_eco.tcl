@@ -269,10 +269,11 @@ write_timing $report "after the replacements, their new nets without parasitics"
 # on adding buffers at endpoints that it cannot mend.
 # The whole design is routed again below. With a setup margin of 15 ps and slew repaired to the limit, the
 # reroute took 26 ps of setup back and left 8 pins over the slew limit (run signoff-eco-1), so the margins
-# are those of the closure ECO.
+# are those of the closure ECO. A 10% slew margin still left one net at 0.3265 ns after the reroute (run
+# rebuild-5), so slew takes the 20% of the closure ECO's second round, which also repairs on real wires.
 set setup_margin 45
 set hold_margin 12
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap,swap,buffer,clone,split"
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose} message]} {
     if {![string match "*RSZ-0060*" $message]} {
