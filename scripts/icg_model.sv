@@ -1,4 +1,4 @@
-// Kit clock gate ICGx1_ASAP7_75t_R: the enable is latched while CLK is low
+// Kit clock gates ICGx1_ASAP7_75t_R and its SLVT twin: the enable is latched while CLK is low
 module ICGx1_ASAP7_75t_R (
   input  logic CLK,
   input  logic ENA,
@@ -15,5 +15,22 @@ module ICGx1_ASAP7_75t_R (
   end
 
   assign GCLK = CLK & enable;
+
+endmodule
+
+// The closure ECO's Vt step moves the gates of the latest clock branches to SLVT.
+module ICGx1_ASAP7_75t_SL (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  ICGx1_ASAP7_75t_R u_gate (
+    .CLK (CLK),
+    .ENA (ENA),
+    .SE  (SE),
+    .GCLK(GCLK)
+  );
 
 endmodule
