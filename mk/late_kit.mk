@@ -9,7 +9,7 @@ ECO_STOCK_DB := $(FLOW_BUILD)/9_final.odb
 ECO_STAGE := ECO_BUILD=$(ECO_BUILD) LATE_KIT_BUILD=$(LATE_KIT_BUILD) ECO_STOCK_DB=$(ECO_STOCK_DB) \
 	FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	timeout 10800 openroad -no_init -threads $(FLOW_THREADS) -exit
-ECO_CHANGES := ECO_STOCK_DB=$(ECO_STOCK_DB) ECO_DB=$(ECO_BUILD)/9_eco.odb ECO_BANNED=$(LATE_KIT_BUILD)/banned_cells.txt \
+ECO_CHANGES := ECO_STOCK_DB=$(ECO_STOCK_DB) ECO_DB=$(ECO_BUILD)/9_eco_vt.odb ECO_BANNED=$(LATE_KIT_BUILD)/banned_cells.txt \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 timeout 900 openroad -no_init -threads 1 -exit
 
 .PHONY: late-kit late-eco check-eco
@@ -29,28 +29,38 @@ $(ECO_BUILD)/9_eco.sha256: $(ECO_STOCK_DB) $(LATE_KIT_FILES) flow/scripts/late_k
 	flow/sdc/stq_func.sdc flow/sdc/stq_scan.sdc FORCE
 	$(stamp)
 
-$(ECO_BUILD)/9_eco.odb $(ECO_BUILD)/9_eco.gds $(ECO_BUILD)/changed_instances.txt: private FLOW_LOGS := $(ECO_BUILD)/logs
+$(ECO_BUILD)/9_eco.odb $(ECO_BUILD)/9_eco_vt.odb $(ECO_BUILD)/9_eco_vt.gds $(ECO_BUILD)/changed_instances.txt: \
+	private FLOW_LOGS := $(ECO_BUILD)/logs
 
 $(ECO_BUILD)/9_eco.odb: $(ECO_BUILD)/9_eco.sha256
 	$(call run_stage,9_eco,$(ECO_STAGE) flow/scripts/late_kit_eco.tcl)
 	@cat $(ECO_BUILD)/reports/late_kit_timing.txt
 
+# Vt swaps on the rerouted design
+$(ECO_BUILD)/9_eco_vt.sha256: $(ECO_BUILD)/9_eco.odb flow/scripts/late_kit_vt.tcl flow/scripts/eco_common.tcl \
+	flow/settings.tcl flow/sdc/stq_func.sdc flow/sdc/stq_scan.sdc FORCE
+	$(stamp)
+
+$(ECO_BUILD)/9_eco_vt.odb: $(ECO_BUILD)/9_eco_vt.sha256
+	$(call run_stage,9_eco_vt,$(ECO_STAGE) flow/scripts/late_kit_vt.tcl)
+	@cat $(ECO_BUILD)/reports/late_kit_vt_timing.txt
+
 # Changed instances, handed off with the ECO. The list is kept only when the change check passes.
-$(ECO_BUILD)/changed_instances.txt: $(ECO_BUILD)/9_eco.odb scripts/eco_changes.tcl $(LATE_KIT_BUILD)/banned_cells.txt
+$(ECO_BUILD)/changed_instances.txt: $(ECO_BUILD)/9_eco_vt.odb scripts/eco_changes.tcl $(LATE_KIT_BUILD)/banned_cells.txt
 	$(call run_stage,eco_changes,ECO_REPORT=$@.new $(ECO_CHANGES) scripts/eco_changes.tcl)
 	@grep "^eco_changes" $(FLOW_LOGS)/eco_changes.log
 	@mv $@.new $@
 
 # GDS, streamed as the stock one is. The layer file's LEF paths count from the DEF's folder.
-$(ECO_BUILD)/9_eco.gds: $(ECO_BUILD)/9_eco.odb
+$(ECO_BUILD)/9_eco_vt.gds: $(ECO_BUILD)/9_eco_vt.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--output $(ECO_BUILD)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(ECO_BUILD)
 	$(call run_stage,9_eco_gds,GDS_ALLOW_EMPTY='fakeregfile_32x46' klayout -zz -rd design_name=stq \
-		-rd in_def=$(ECO_BUILD)/9_eco.def -rd in_files="$(KIT_GDS)" -rd seal_file="" \
+		-rd in_def=$(ECO_BUILD)/9_eco_vt.def -rd in_files="$(KIT_GDS)" -rd seal_file="" \
 		-rd out_file=$@ -rd tech_file=$(ECO_BUILD)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py)
 
-late-eco: $(ECO_BUILD)/9_eco.gds $(ECO_BUILD)/changed_instances.txt
+late-eco: $(ECO_BUILD)/9_eco_vt.gds $(ECO_BUILD)/changed_instances.txt
 
 # Checks of the ECO
 # The change check must pass on the ECO database, and fail on its two bad inputs. The replacement check, which

@@ -16,7 +16,7 @@ SIGNOFF_FLAGS ?=
 signoff-stq: $(FLOW_BUILD)/9_final.gds
 	signoff run signoff/stq.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_RUN_THREADS)
 
-signoff-stq-eco: $(ECO_BUILD)/9_eco.gds $(ECO_BUILD)/changed_instances.txt
+signoff-stq-eco: $(ECO_BUILD)/9_eco_vt.gds $(ECO_BUILD)/changed_instances.txt
 	signoff run signoff/stq_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_ECO_THREADS)
 
 signoff:

@@ -42,8 +42,8 @@ endef
 views-stq: $(FLOW_BUILD)/9_final.gds
 	$(call write_views,stq,$(FLOW_BUILD)/9_final,$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules,)
 
-views-stq-eco: $(ECO_BUILD)/9_eco.gds $(ECO_BUILD)/changed_instances.txt $(LATE_KIT_FILES)
-	$(call write_views,stq_eco,$(ECO_BUILD)/9_eco,$(LATE_KIT_BUILD)/rcx_patterns.rules,$(LATE_KIT_BUILD)/layer_rc.tcl)
+views-stq-eco: $(ECO_BUILD)/9_eco_vt.gds $(ECO_BUILD)/changed_instances.txt $(LATE_KIT_FILES)
+	$(call write_views,stq_eco,$(ECO_BUILD)/9_eco_vt,$(LATE_KIT_BUILD)/rcx_patterns.rules,$(LATE_KIT_BUILD)/layer_rc.tcl)
 	cp $(ECO_BUILD)/changed_instances.txt $(VIEWS_BUILD)/stq_eco/
 
 # Check of the views
@@ -58,7 +58,7 @@ $(CHECKS_BUILD)/views/stq.log: FORCE
 
 $(CHECKS_BUILD)/views/stq_eco.log: FORCE
 	@mkdir -p $(@D)
-	$(call run_check,check_views,$(call CHECK_VIEWS,stq_eco,$(ECO_BUILD)/9_eco.odb,$(SIGNOFF_OUT_stq_eco),signoff/stq_eco.toml))
+	$(call run_check,check_views,$(call CHECK_VIEWS,stq_eco,$(ECO_BUILD)/9_eco_vt.odb,$(SIGNOFF_OUT_stq_eco),signoff/stq_eco.toml))
 
 check-views: $(CHECKS_BUILD)/views/stq.log $(CHECKS_BUILD)/views/stq_eco.log
 	@for log in $^; do echo "$$log:"; grep "^views\|^check_views" $$log; done

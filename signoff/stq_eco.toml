@@ -6,8 +6,8 @@ design = "design.json"
 # The ECO changes no function, so equivalence is against the stock synthesized netlist.
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/eco/9_eco.odb"
-gds = "build/eco/9_eco.gds"
+odb = "build/eco/9_eco_vt.odb"
+gds = "build/eco/9_eco_vt.gds"
 
 # Corners at the late kit's extraction rules
 [[corner]]
