@@ -148,3 +148,59 @@ proc remove_signal_wires {} {
         }
     }
 }
+
+# Vt swaps on a routed design
+# A cell of another Vt has the same footprint and pins, so the wires and their extraction stay valid. The cells
+# of every path under the margin at the slow corner go to SLVT, a few rounds over. Flops, clock gates and
+# macros keep their Vt, so that the clock tree's loads stay as they are.
+proc footprints {} {
+    set footprints [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set footprints [$inst getName] [list [[$inst getMaster] getWidth] [$inst getLocation] [$inst getOrient]]
+    }
+    return $footprints
+}
+
+proc check_footprints {before} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]
+                || [dict get $before $name] ne [list [[$inst getMaster] getWidth] [$inst getLocation] [$inst getOrient]]} {
+            error "$name was added, moved or changed its width"
+        }
+    }
+    if {[llength [$block getInsts]] != [dict size $before]} {
+        error "cells were removed"
+    }
+}
+
+proc swap_to_slvt {margin report} {
+    set db [ord::get_db]
+    set swaps 0
+    for {set round 1} {$round <= 5} {incr round} {
+        set paths [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
+            -slack_max $margin]
+        if {![llength $paths]} break
+        set round_swaps 0
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[$pin is_top_level_port]} continue
+                set inst [sta::sta_to_db_inst [$pin instance]]
+                if {$inst eq "NULL"} continue
+                set master [$inst getMaster]
+                if {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]} continue
+                if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> base]} continue
+                set faster [$db findMaster ${base}SL]
+                if {$faster eq "NULL"} continue
+                $inst swapMaster $faster
+                incr round_swaps
+            }
+        }
+        puts $report "round $round: [llength $paths] endpoints under $margin ps, $round_swaps cells to SLVT"
+        incr swaps $round_swaps
+        if {!$round_swaps} break
+    }
+    puts $report "cells moved to SLVT: $swaps"
+}

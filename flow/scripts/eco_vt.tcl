@@ -76,54 +76,11 @@ puts $report [format "clk register skew at SS after the gate swaps, late arrival
     [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]]
 
 # Vt swaps
-# Every full reroute after a repair took 20 to 27 ps of setup back (runs eco-3 and fix-1). A cell of another Vt
-# has the same footprint and pins, so the routed wires stay as they are and the extraction stays valid.
-# repair_timing with only its Vt swap move crashed here (signal 11, run vt-1), so the cells of every path
-# under the margin go to SLVT by script, a few rounds over. Flops, clock gates and macros keep their Vt, so
-# that the clock tree's loads stay as they are.
-set vt_margin 10
-set db [ord::get_db]
-set block [ord::get_db_block]
-set footprints [dict create]
-foreach inst [$block getInsts] {
-    dict set footprints [$inst getName] [list [[$inst getMaster] getWidth] [$inst getLocation] [$inst getOrient]]
-}
-set swaps 0
-for {set round 1} {$round <= 5} {incr round} {
-    set paths [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
-        -slack_max $vt_margin]
-    if {![llength $paths]} break
-    set round_swaps 0
-    foreach path $paths {
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[$pin is_top_level_port]} continue
-            set inst [sta::sta_to_db_inst [$pin instance]]
-            if {$inst eq "NULL"} continue
-            set master [$inst getMaster]
-            if {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]} continue
-            if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> base]} continue
-            set faster [$db findMaster ${base}SL]
-            if {$faster eq "NULL"} continue
-            $inst swapMaster $faster
-            incr round_swaps
-        }
-    }
-    puts $report "round $round: [llength $paths] endpoints under $vt_margin ps, $round_swaps cells to SLVT"
-    incr swaps $round_swaps
-    if {!$round_swaps} break
-}
-puts $report "cells moved to SLVT: $swaps"
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $footprints $name]
-            || [dict get $footprints $name] ne [list [[$inst getMaster] getWidth] [$inst getLocation] [$inst getOrient]]} {
-        error "$name was added, moved or changed its width"
-    }
-}
-if {[llength [$block getInsts]] != [dict size $footprints]} {
-    error "cells were removed"
-}
+# Every full reroute after a repair took 20 to 27 ps of setup back (runs eco-3 and fix-1), and Vt swaps need no
+# routing. repair_timing with only its Vt swap move crashed here (signal 11, run vt-1), so the swaps are scripted.
+set before [footprints]
+swap_to_slvt 10 $report
+check_footprints $before
 write_timing $report "after the Vt swaps, same wires"
 close $report
 report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/eco_vt_setup_after.txt

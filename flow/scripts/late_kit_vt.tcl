@@ -18,51 +18,10 @@ write_timing $report "after the ECO, late kit extraction, scan_en at 0"
 report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $reports/late_kit_vt_setup_before.txt
 
 # Vt swaps
-# As in the closure ECO's Vt step, the cells of every path under the margin go to SLVT, a few rounds over.
-# Flops, clock gates and macros keep their Vt. A swap keeps footprint and pins, so the wires stay valid.
-set vt_margin 10
-set db [ord::get_db]
-set block [ord::get_db_block]
-set footprints [dict create]
-foreach inst [$block getInsts] {
-    dict set footprints [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]
-}
-set swaps 0
-for {set round 1} {$round <= 5} {incr round} {
-    set paths [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
-        -slack_max $vt_margin]
-    if {![llength $paths]} break
-    set round_swaps 0
-    foreach path $paths {
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[$pin is_top_level_port]} continue
-            set inst [sta::sta_to_db_inst [$pin instance]]
-            if {$inst eq "NULL"} continue
-            set master [$inst getMaster]
-            if {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]} continue
-            if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> base]} continue
-            set faster [$db findMaster ${base}SL]
-            if {$faster eq "NULL"} continue
-            $inst swapMaster $faster
-            incr round_swaps
-        }
-    }
-    puts $report "round $round: [llength $paths] endpoints under $vt_margin ps, $round_swaps cells to SLVT"
-    incr swaps $round_swaps
-    if {!$round_swaps} break
-}
-puts $report "cells moved to SLVT: $swaps"
-foreach inst [$block getInsts] {
-    lassign [dict get $footprints [$inst getName]] master location orient
-    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient
-            || [[$inst getMaster] getWidth] != [$master getWidth]} {
-        error "[$inst getName] moved or changed its width"
-    }
-}
-if {[llength [$block getInsts]] != [dict size $footprints]} {
-    error "cells were added or removed"
-}
+# As in the closure ECO's last round, the cells of every path under 10 ps go to SLVT.
+set before [footprints]
+swap_to_slvt 10 $report
+check_footprints $before
 write_timing $report "after the Vt swaps, same wires, scan_en at 0"
 report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $reports/late_kit_vt_setup_after.txt
 
