@@ -20,17 +20,17 @@ stq_eco,bench_drain_per_kcycle,1000
 stq_eco,bench_load_latency_cycles,6
 stq_eco,bench_search_per_kcycle,3000
 stq_eco,bench_store_write_per_kcycle,2000
-stq_eco,cell_area_um2,9472.89
+stq_eco,cell_area_um2,9499.16
 stq_eco,core_area_um2,23294.4
 stq_eco,die_area_um2,23962.5
-stq_eco,eco_changed_share,0.00429639
-stq_eco,excepted_endpoints,320
+stq_eco,eco_changed_share,0.00436855
+stq_eco,excepted_endpoints,324
 stq_eco,exceptions,15
-stq_eco,hold_slack_ns,0.00959
+stq_eco,hold_slack_ns,0.010783
 stq_eco,max_delays_ns,1.176
 stq_eco,period_ns,1.176
-stq_eco,power_mw,74.0349
-stq_eco,setup_slack_ns,0.009236
-stq_eco,synth_cells,58415
-stq_eco,timed_endpoints,42975
-stq_eco,wire_length_um,533321
+stq_eco,power_mw,74.1096
+stq_eco,setup_slack_ns,0.031968
+stq_eco,synth_cells,58417
+stq_eco,timed_endpoints,42973
+stq_eco,wire_length_um,539054
