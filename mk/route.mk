@@ -42,7 +42,7 @@ $(FLOW_BUILD)/8_route.odb: $(FLOW_BUILD)/8_route.sha256
 route: $(FLOW_BUILD)/8_route.odb
 
 # Closure ECO on the extracted routed design
-$(FLOW_BUILD)/8_eco.sha256: $(FLOW_BUILD)/8_route.odb flow/scripts/eco.tcl flow/settings.tcl flow/layer_rc.tcl \
+$(FLOW_BUILD)/8_eco.sha256: $(FLOW_BUILD)/8_route.odb flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/settings.tcl flow/layer_rc.tcl \
 	flow/sdc/stq_func.sdc flow/sdc/stq_scan.sdc FORCE
 	$(stamp)
 
@@ -50,8 +50,8 @@ $(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/8_eco.sha256
 	$(call run_stage,8_eco,$(OPENROAD_STAGE) flow/scripts/eco.tcl)
 	@cat $(FLOW_REPORTS)/eco_timing.txt
 
-# Second round on the rerouted design: slew and capacitance, routing only the nets that it changes
-$(FLOW_BUILD)/8_fix.sha256: $(FLOW_BUILD)/8_eco.odb flow/scripts/eco_slew.tcl flow/settings.tcl flow/layer_rc.tcl \
+# Second round on the rerouted design: slew and capacitance, then a full reroute
+$(FLOW_BUILD)/8_fix.sha256: $(FLOW_BUILD)/8_eco.odb flow/scripts/eco_slew.tcl flow/scripts/eco_common.tcl flow/settings.tcl flow/layer_rc.tcl \
 	flow/sdc/stq_func.sdc flow/sdc/stq_scan.sdc FORCE
 	$(stamp)
 
@@ -63,7 +63,7 @@ $(FLOW_BUILD)/8_fix.odb: $(FLOW_BUILD)/8_fix.sha256
 $(FLOW_BUILD)/8_fix.spef: $(FLOW_BUILD)/8_fix.odb ;
 
 # Last round: setup by Vt swaps on the routed design, with no new placement or routing
-$(FLOW_BUILD)/8_vt.sha256: $(FLOW_BUILD)/8_fix.odb $(FLOW_BUILD)/8_fix.spef flow/scripts/eco_vt.tcl flow/settings.tcl \
+$(FLOW_BUILD)/8_vt.sha256: $(FLOW_BUILD)/8_fix.odb $(FLOW_BUILD)/8_fix.spef flow/scripts/eco_vt.tcl flow/scripts/eco_common.tcl flow/settings.tcl \
 	flow/sdc/stq_func.sdc flow/sdc/stq_scan.sdc FORCE
 	$(stamp)
 
