@@ -8,6 +8,10 @@
 SIGNOFF_RUN_THREADS ?= 6
 # stq_eco's sign-off runs alone, so it takes more jobs
 SIGNOFF_ECO_THREADS ?= 11
+# The late kit ECO's threads while it runs beside stq's sign-off, so that a larger FLOW_THREADS for the stages
+# that run alone does not oversubscribe the machine. The closure ECO's second round wrote the same database at
+# 6 and 8 threads (threads-6-1); the late kit ECO has not been compared across thread counts.
+LATE_ECO_THREADS ?= $(FLOW_THREADS)
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
 
@@ -22,7 +26,7 @@ signoff-stq-eco: $(ECO_BUILD)/9_eco_vt.gds $(ECO_BUILD)/changed_instances.txt
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory $(FLOW_BUILD)/9_final.gds || exit 1; \
-	$(MAKE) --no-print-directory -j 2 signoff-stq late-eco || status=1; \
+	$(MAKE) --no-print-directory -j 2 signoff-stq late-eco FLOW_THREADS=$(LATE_ECO_THREADS) || status=1; \
 	$(MAKE) --no-print-directory signoff-stq-eco || status=1; \
 	$(MAKE) --no-print-directory -j 4 checks check-cases-scripts DB=$(FLOW_BUILD)/9_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-eco || status=1; \
