@@ -76,13 +76,13 @@ between them through its own synchronizers.
 =========  =================  ===============  ==================  ======  =======================
 Clock      Source             ``func``         ``shift``           Pin x   Insertion at SS
 =========  =================  ===============  ==================  ======  =======================
-``clk``    core clock         1,176 ps         10 ns               40.67   313 ps (323 in stq_eco)
-``aclk``   debug fabric       2,352 ps         10 ns               41.58   78 ps
+``clk``    core clock         1,176 ps         10 ns               40.67   318 ps (327 in stq_eco)
+``aclk``   debug fabric       2,352 ps         10 ns               41.58   81 ps
 =========  =================  ===============  ==================  ======  =======================
 
 The setup uncertainty is 35 ps on ``clk`` and 70 ps on ``aclk``, and the hold
 uncertainty 8 ps on both. On-chip variation is a 5% derate on cells and
-wires. The insertion delay (runs ``signoff-9`` and ``signoff-eco-2``) is the
+wires. The insertion delay (runs ``rebuild-5`` and ``signoff-eco-5``) is the
 mean clock arrival at the block's registers, measured from the pin. The chip
 must balance the registers that talk to ``stq`` to that arrival, because
 every port budget below counts from it.
@@ -202,15 +202,15 @@ Power
 -----
 
 The figures are from the testbench's sustained workload (``test=workload``)
-at TT and 850 MHz, in run ``signoff-9`` on the routed design ``vt-3``, and
-for ``stq_eco`` in run ``signoff-eco-2`` on ``late-eco-4``. In it three loads
+at TT and 850 MHz, in sign-off of the routed design ``rebuild-5``, and for
+``stq_eco`` in run ``signoff-eco-5`` on ``late-eco-vt-1``. In it three loads
 go to three different banks in every cycle, two stores go to two different
 banks with free entries, and committed stores drain with ``dr_ready`` high.
 
 ===============================  =====================================
 Figure                           Value
 ===============================  =====================================
-power of the block               73.5 mW (74.0 in ``stq_eco``, estimate)
+power of the block               73.6 mW (74.1 in ``stq_eco``, estimate)
 power of the 16 register files   53.6 mW (estimate)
 current on each supply net       105 mA at 0.7 V (estimate)
 ===============================  =====================================
@@ -230,25 +230,27 @@ off as a level of its own, ``stq_eco``, against the same limits as the stock
 block, with at most 6% of its standard cells added, removed, resized or moved
 besides the swaps of banned cells.
 
-On the stock design of run ``route-2`` the late kit's capacitance alone costs
-41 ps of setup slack at SS (run ``latekit-cost``), and 38.3 ps on the
-signed-off stock design ``vt-3`` in the flow's timing (run ``late-eco-4``),
-more than the 26.3 ps that ``vt-3`` has (run ``signoff-9``), so the ECO
-repairs setup. On ``vt-3`` it replaced 39 banned instances and changed 203
-more of 65,038 standard cells (0.31%, none moved), and ``stq_eco`` has setup
-+9.2 ps at SS and hold +9.6 ps at FF with the late kit's extraction (run
-``signoff-eco-2``). Its ports, pins, outline, clock tree and unchanged cells
-are those of the stock block. Its clock insertion at SS is 323 ps against
-313 ps and its port registers lie within 56.6 ps of the mean arrival against
-52.9 ps, because the late kit's capacitance slows the clock wires; the port
-budgets count from that mean arrival, so the chip balances to 323 ps when it
-takes ``stq_eco``. Its power is 74.0 mW against 73.5 mW *(estimates)*.
+On release 1.1's stock design (run ``rebuild-5``) the late kit's capacitance
+alone costs 43.9 ps of setup slack at SS, with ``scan_en`` at 0 as sign-off
+holds it (run ``latekit-cost-1``). The stock design has 52.1 ps, so it would
+still close, and the ECO repairs setup anyway. The ECO replaced 29 banned
+instances, and with its closing Vt swaps changed 228 more of 65,278 standard
+cells (0.35%, none moved). ``stq_eco`` has setup +32.0 ps at SS and hold
++10.8 ps at FF with the late kit's extraction (run ``signoff-eco-5``). Its
+ports, pins, outline, clock tree and unchanged cells are those of the stock
+block. The mean clock arrival at its port registers at SS is 327 ps against
+318 ps, and they lie within 43.7 ps of it against 40.3 ps, because the late
+kit's capacitance slows the clock wires. The port budgets count from that mean
+arrival, so the chip balances to 327 ps when it takes ``stq_eco``. Its power
+is 74.1 mW against 73.6 mW *(estimates)*.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of both levels, ``stq`` and ``stq_eco``, into
-folders of their own. The cell is named ``stq`` in both.
+folders of their own. The cell is named ``stq`` in both. Release 1.1's views
+were written from run ``rebuild-6`` and passed ``make check-views`` (run
+``views-6``).
 
 ========================  ===================================================
 View                      Content

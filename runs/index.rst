@@ -541,3 +541,93 @@ typical-only view and are estimates.
      - n/a
      - n/a
      - ``release_1_1.rst``
+   * - ``rebuild-5``
+     - ``make signoff`` in a clean clone of ``59c5650``, stages to the closure ECO's first round kept from ``rebuild-4``; ``stq`` sign-off PASS, late kit ECO with one slew miss, stopped; then ``make checks``
+     - +52.1 (SS, sign-off)
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 9,483
+     - ``release_1_1.rst``
+   * - ``latekit-cost-1``
+     - ``rebuild-5``'s final database under the stock and the late kit extraction, ``scan_en`` at 0
+     - +52.1 to +8.2 (SS)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_1.rst``
+   * - ``release-stq-2``
+     - ``signoff run --release`` on ``rebuild-5``'s ``stq``
+     - +52.1 (SS)
+     - 0
+     - +6.9 (FF)
+     - n/a
+     - 0
+     - 9,483
+     - ``release_1_1.rst``
+   * - ``late-eco-5``
+     - late kit ECO with a 20% slew margin on ``rebuild-5``; its sign-off missed setup by 3.1 ps at SS and was stopped
+     - -3.1 (SS, sign-off)
+     - -3.1
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - ``release_1_1.rst``
+   * - ``late-eco-vt-1``
+     - Vt step after the late kit ECO, setup timed with ``scan_en`` at 0; ``make checks`` and ``make check-eco`` on it
+     - +32.0 (SS)
+     - 0
+     - +10.8 (FF)
+     - n/a
+     - 0
+     - n/a
+     - ``release_1_1.rst``
+   * - ``signoff-eco-5``
+     - sign-off of ``stq_eco`` on ``late-eco-vt-1``, recorded
+     - +32.0 (SS)
+     - 0
+     - +10.8 (FF)
+     - n/a
+     - 0
+     - 9,499
+     - ``release_1_1.rst``
+   * - ``threads-6-1``
+     - closure ECO second round on 6 threads, compared with 8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - ``release_1_1.rst``
+   * - ``release-eco-2``
+     - ``signoff run --release`` on ``late-eco-vt-1``'s ``stq_eco``; stopped with the machine after 385 s, no verdict
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_1.rst``
+   * - ``rebuild-6``
+     - ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of ``152e8b0`` with an empty build folder, 14 threads; both levels SIGNOFF PASS at release, every project check passes, exit 0, 1 h 46 min
+     - +52.1 (SS, ``stq``); +32.0 (SS, ``stq_eco``)
+     - 0
+     - +6.9 (FF); +10.8 (FF)
+     - 0
+     - 0
+     - 9,483; 9,499
+     - ``release_1_1.rst``
+   * - ``views-6``
+     - ``make views`` and ``make check-views`` on ``rebuild-6``, both levels; PASS, bad inputs fail
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_1.rst``

@@ -282,3 +282,340 @@ also launch earlier, so the worst hold in the flow's view fell from 9.0 to
 6.9 ps at FF, on a scan shift path from a register behind one of the swapped
 gates. Setup is unchanged. This database was not carried through final, GDS
 and sign-off.
+
+Rebuild with the wider slew margin and the clock gate swaps (``rebuild-5``)
+---------------------------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran as one command in a clean clone
+of ``59c5650``. Its build folder was not empty: it held a copy of
+``rebuild-4``'s flow and late kit folders, so the stages whose inputs were
+unchanged since ``05ff836`` (synthesis to the closure ECO's first round, and
+the late kit's files) kept their databases by their content stamps, and make
+reran the closure ECO's second round and everything after it. ``rebuild-4``
+had built those stages from an empty folder on the same 8 threads.
+
+The second round took 3,690 s and wrote a database equal byte for byte to
+``fix-margin-1``'s, and the Vt step printed exactly the figures of
+``skew-vt-1``. Final and GDS took 73 s.
+
+Sign-off of ``stq`` (6 jobs, 44 minutes) ends:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 874 s
+   PASS  slack        39 of 39 items passed, 882 s
+   PASS  clocks       16 of 16 items passed, 2657 s
+   SIGNOFF PASS stq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rebuild-4``
+     - ``rebuild-5``
+   * - setup at SS
+     - +47.6 ps (into a register file, estimate)
+     - +52.1 ps (``u_commit.flush_seq[0]`` into an entry tag flop)
+   * - hold at FF
+     - +10.2 ps
+     - +6.9 ps (scan shift path from a register behind a swapped gate)
+   * - worst data slew
+     - 0.3248 ns at FF, 9 pins over
+     - 0.2913 ns at FF, none over
+   * - port register skew at SS
+     - 50.3 ps
+     - 40.3 ps (at most 58.8)
+   * - clock pin slew at TT
+     - 31.1 ps
+     - 31.0 ps
+   * - worst IR drop
+     - 2.15%
+     - 2.15% *(estimate)*
+   * - power at TT
+     - 73.6 mW
+     - 73.6 mW *(estimate)*
+   * - wire length
+     - 537,588 um
+     - 537,672 um
+
+Cost of the late kit on the stock design (``latekit-cost-1``)
+-------------------------------------------------------------
+
+``rebuild-5``'s final database was extracted with the stock rules and then
+with the late kit's rules, in one session of the ECO scripts' set-up with
+``scan_en`` at 0 as sign-off holds it:
+
+.. code-block:: text
+
+   stock extraction, scan_en at 0
+     slow: worst setup 52.1 ps, total negative setup 0.0 ps, worst hold 19.2 ps
+     fast: worst setup 329.9 ps, total negative setup 0.0 ps, worst hold 6.9 ps
+   late_kit extraction, scan_en at 0
+     slow: worst setup 8.2 ps, total negative setup 0.0 ps, worst hold 19.8 ps
+     fast: worst setup 322.8 ps, total negative setup 0.0 ps, worst hold 6.5 ps
+
+The late kit costs 43.9 ps of setup at SS, and the stock design has 52.1 ps
+in sign-off, so it keeps the margin that the specification asks for. The
+stock figure here equals sign-off's.
+
+The late kit ECO ran beside the sign-off in 68 minutes. It replaced 29
+banned cells and ended with no routing violation, but its log showed one slew
+miss after its full reroute:
+
+.. code-block:: text
+
+   after the ECO, late kit extraction
+     fast: worst setup 150.2 ps, total negative setup 0.0 ps, worst hold 10.8 ps
+     slew misses 1, capacitance misses 0
+
+   place9851/A    limit 320.0000  slew 326.5164  slack -6.5164 (VIOLATED)
+
+This is the class that the closure ECO's second round met in ``rebuild-4``:
+the ECO repairs slew on real wires with a 10% margin, and the full reroute
+then moves a long net over the limit. The command was stopped during
+``stq_eco``'s sign-off, and the late kit ECO now repairs slew with the same
+20% margin as the second round (``late-eco-5`` below).
+
+The project's checks on the final database then stopped on the netlist
+simulations. Icarus had no model of ``ICGx1_ASAP7_75t_SL``, which the Vt
+step had just placed three times, so the scan shift and four-state reset
+checks and two of their bad inputs failed to elaborate. The clock gate model
+now covers the SLVT gate as well.
+
+With the model added, ``make checks check-cases-scripts`` passed on the final
+database, and every bad input failed as it should:
+
+.. code-block:: text
+
+   SLVT PASS: 7667 of 65278 standard cells, 11.7% (limit 35%)
+   clk  SS registers  9986 pins: min  281.1 max  370.3 mean  317.5 skew   89.2 ps PASS
+   clk  FF registers  9986 pins: min  182.7 max  248.3 mean  205.9 skew   65.6 ps PASS
+   build/checks/rtl/reset.log: RESET PASS: 17 control outputs known for 32 cycles after reset
+   build/checks/9_final/reset.log: RESET PASS: 17 control outputs known for 32 cycles after reset
+   RESET PROOF PASS: s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid do not depend on the initial values
+   SCAN PASS: 16 chains
+
+``make views-stq`` wrote the views of ``stq`` in 14 minutes, and its check
+passed: 1,035 abstract pins and the obstructions equal the database, and the
+models' port slack lies within 75 ps of sign-off's at SS (10% of the period
+is 117.6 ps).
+
+Release run of ``stq`` (``release-stq-2``)
+------------------------------------------
+
+``signoff run signoff/stq.toml --release`` on ``rebuild-5``'s database, at
+commit ``9406346`` (the record of ``rebuild-5``'s figures), took 38 minutes
+on 6 jobs, beside the late kit ECO:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2289 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS stq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The mutant score at the release is 29 of 30, with ``u_csr.read_value[18]``
+stuck at 0 the survivor, as in release 1.0. Of the commits after ``9406346``,
+one moves the closure ECO's Vt swap rounds into the shared ECO set-up, and its
+stage then wrote ``8_vt.odb`` equal byte for byte to ``rebuild-5``'s. The rest
+change the late kit ECO, the netlist simulations' clock gate model, make's
+stamp lists and records, none of which changes ``stq``.
+
+Late kit ECO with a 20% slew margin (``late-eco-5``)
+----------------------------------------------------
+
+``make late-eco`` reran the ECO on ``rebuild-5``'s stock database in the same
+clone, in 61 minutes on 8 threads (beside the release run of ``stq`` for its
+first half). It replaced the same 29 banned cells, and its repair added 190
+cells (175 at a 10% margin). After its full reroute:
+
+.. code-block:: text
+
+   routing violations left: 0
+   after the ECO, late kit extraction
+     fast: worst setup 146.6 ps, total negative setup 0.0 ps, worst hold 10.8 ps
+     slew misses 0, capacitance misses 0
+   eco_changes: added 161, removed 0, resized 41, moved 0, swap_added 29, swap_removed 0, swap_resized 29
+   eco_changes: banned 0, changed 202 of 65278 standard cells (0.31%), limit 6.00%: PASS
+
+The slow corner's worst setup in the ECO's log (-114.7 ps) is again on the
+``scan_en`` paths of the flow's view.
+
+Its sign-off (8 jobs) passed electrical, with no slew miss, but failed setup
+at SS by 3.1 ps on one endpoint, and was stopped once that was known:
+
+.. code-block:: text
+
+   FAIL  slack        38 of 39 items passed, 600 s
+           fail setup/func/SS: -0.003061 ns (at least 0), u_commit.flush_seq[0]$_DFF_P_/QN to
+           g_bank[1].u_bank.g_entry[7].entry_tag[2]$_DFF_P_/D; 1 of 21038 endpoints miss
+
+The ECO's log shows why. Its setup repair times the flow's view, where
+``scan_en`` is free, and there the worst endpoints are the scan enable paths
+into the register file read gates' enables, which it cannot mend:
+
+.. code-block:: text
+
+      Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |   StTNS    |   EnTNS    |  Viol  |  Worst
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -59.156 |   -45341.5 |     -167.3 |    511 | g_bank\[1\].u_bank.u_drain_high.u_read_gate.u_icg/SE
+       final |       0 |      42 |        0 |     69 |     2 |    +0.1% |   11.539 |   -45282.4 |        0.0 |      5 | g_bank\[1\].u_bank.u_drain_high.u_read_gate.u_icg/SE
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+
+So the real paths were left short of the 45 ps margin, and the full reroute
+took the rest. The stock design had read +8.2 ps on the same class of path
+under the late kit's extraction (``latekit-cost-1``).
+
+Vt step after the late kit ECO (``late-eco-vt-1``)
+--------------------------------------------------
+
+The late kit ECO now ends as the closure ECO does, with Vt swaps on the
+routed design (``flow/scripts/late_kit_vt.tcl``, stage ``9_eco_vt``). The
+step times setup with ``scan_en`` at 0, as sign-off does, so that the swaps go
+to the real paths, and reports hold with ``scan_en`` free as well. It ran in
+3 minutes:
+
+.. code-block:: text
+
+   after the ECO, late kit extraction, scan_en at 0
+     slow: worst setup -3.1 ps, total negative setup -3.1 ps, worst hold 28.5 ps
+     fast: worst setup 322.1 ps, total negative setup 0.0 ps, worst hold 10.8 ps
+   round 1: 14 endpoints under 10 ps, 27 cells to SLVT
+   after the Vt swaps, same wires, scan_en at 0
+     slow: worst setup 32.0 ps, total negative setup 0.0 ps, worst hold 28.5 ps
+     fast: worst setup 322.1 ps, total negative setup 0.0 ps, worst hold 10.8 ps
+   after the Vt swaps, scan_en free
+     slow: worst setup -113.6 ps, total negative setup -5540.5 ps, worst hold 28.5 ps
+     fast: worst setup 147.6 ps, total negative setup 0.0 ps, worst hold 10.8 ps
+   eco_changes: banned 0, changed 228 of 65278 standard cells (0.35%), limit 6.00%: PASS
+
+The step's view read the same -3.1 ps as sign-off before the swaps. The cause
+itself, a setup repair that times ``scan_en`` paths which sign-off holds
+constant, is still in the ECO: timing its setup repair with ``scan_en`` at 0
+would let it reach its margin, but that needs the ECO to run again and was
+not done.
+
+The step also keeps the netlist simulations, the change check and their bad
+inputs passing on its database (``make checks`` and ``make check-eco`` with
+``DB`` set to it): SLVT 11.8%, clock skew 87.9 ps at SS and 65.0 ps at FF
+(extracted with the stock rules), reset and scan PASS, 228 of 65,278 standard
+cells changed besides the replacements (0.35%).
+
+Sign-off of ``stq_eco`` (``signoff-eco-5``)
+-------------------------------------------
+
+``signoff run signoff/stq_eco.toml --record`` on 12 jobs, 37 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+   PASS  electrical   13 of 13 items passed, 822 s
+   PASS  slack        39 of 39 items passed, 826 s
+   SIGNOFF PASS stq_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup is +32.0 ps at SS (``u_commit.flush_seq[0]`` into an entry clock
+gate's enable) and hold +10.8 ps at FF, both with the late kit's extraction.
+The worst data slew is 0.3157 ns at SS, on the same net that missed after the
+first ECO run, and no pin is over 0.32 ns. Port registers lie within 43.7 ps
+of their mean arrival of 327 ps at SS, the changed share is 0.44% with the
+replacements, and power is 74.1 mW *(estimate)*.
+
+Detailed routing at another thread count (``threads-6-1``)
+----------------------------------------------------------
+
+The closure ECO's second round was run again on ``rebuild-5``'s first-round
+database with 6 threads in place of 8, beside the sign-off runs. The router
+printed the same violation counts in every iteration, and the database it
+wrote equals ``rebuild-5``'s byte for byte. A small design of the kit's flow
+gave equal routes at 1, 2 and 4 threads as well. So the stages can take more
+threads on an idle machine without changing their result, which a whole
+``make signoff`` from an empty folder needs to end within the time that we
+have for it. This was seen on one stage and has not been made part of the
+flow.
+
+Release run of ``stq_eco`` (``release-eco-2``)
+----------------------------------------------
+
+``signoff run signoff/stq_eco.toml --release`` on 14 jobs, on
+``late-eco-vt-1``'s database at commit ``80a8146`` (the record of
+``signoff-eco-5``'s figures), had passed slack, electrical, corners and
+parasitics after 385 s, and then stopped with the machine, which was shut
+down before its other checks ended. It gave no verdict. The machine that
+replaced it started with an empty cache, so the database could not be signed
+off again without rebuilding it from synthesis.
+
+Release 1.1 from an empty build folder (``rebuild-6``)
+------------------------------------------------------
+
+On the machine that replaced the last one, with an empty cache, this command
+was run once in a clean clone of ``152e8b0`` with an empty build folder:
+
+.. code-block:: text
+
+   make signoff FLOW_THREADS=14 LATE_ECO_THREADS=9 SIGNOFF_ECO_THREADS=14 SIGNOFF_FLAGS=--release
+
+The stages that run alone took 14 threads, and the late kit ECO 9 beside the
+6 jobs of ``stq``'s sign-off, so that no more than 15 were busy. It ended with
+exit status 0 after 6,364 s (1 h 46 min). Stage times, from make's own log:
+
+.. code-block:: text
+
+   1_synth 114 s   5_1_global 311 s   5_place 31 s    6_cts 160 s     6_hold 140 s
+   7_groute 229 s  8_route 726 s      8_eco 1008 s    8_fix 960 s     8_vt 106 s
+   9_final 26 s    9_gds 9 s          (floorplan, grid and scan 5 s together)
+   late kit ECO: 9_eco 1367 s  9_eco_vt 112 s  change list and GDS 14 s
+   stq sign-off (--release, 6 jobs) 1024 s; stq_eco sign-off (--release, 14 jobs) 853 s
+
+The detailed routing stages ran four to five times faster than in
+``rebuild-4`` (726 s against 3,496 s for ``8_route``), more than the thread
+count explains; ``rebuild-4`` shared its machine with CI trials, and the two
+machines were not compared on the same job.
+
+Both release runs passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS stq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS stq_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff: stq "verdict": "PASS", stq_eco "verdict": "PASS"
+
+Each release run's record check compared its figures with the committed
+record from ``rebuild-5`` and ``signoff-eco-5`` and passed (19 and 20 items).
+The figures are the same to every digit that sign-off prints: at ``stq``
+setup +52.079 ps at SS, hold +6.947 ps at FF, power 73.583 mW *(estimate)*,
+537,672 um of wire and 65,278 placed cells; at ``stq_eco`` setup +31.968 ps,
+hold +10.783 ps, power 74.11 mW *(estimate)*, 539,054 um of wire, 65,468
+placed cells and a changed share of 0.437%. The lines of the flow's log that
+this record quotes for ``rebuild-5``, ``late-eco-5`` and ``late-eco-vt-1`` come
+out the same as well: the closure ECO's Vt step took late skew from 107.2 to
+94.4 ps with the same 3 clock gates and swapped 38 cells, and the late kit ECO
+replaced the same 29 cells, added 190, read -3.1 ps before its Vt step and
++32.0 ps after 27 swaps. The logs of ``rebuild-5`` themselves were lost with
+the last machine and were not compared line by line. So the stages' results
+did not depend on 8 or 14 threads here, which extends ``threads-6-1`` from one
+stage to the whole flow; ``make signoff`` keeps 8 threads by default. The mutant
+score at both releases is 29 of 30 (96.7%), with ``u_csr.read_value[18]``
+stuck at 0 the survivor.
+
+The project's checks in the same command all passed: SLVT 11.7% (7,667 of
+65,278), ``clk`` register skew 89.2 ps at SS and 65.6 ps at FF, the four-state
+reset check on the RTL and on the netlist, the reset proof, scan shift through
+all 16 chains, the replacement check and the change check (228 of 65,278
+standard cells changed besides the replacements, 0.35%), and every bad input
+failed as it should. ``make picture`` on this database drew a picture equal
+byte for byte to ``rebuild-5``'s.
+
+Views of both levels (``views-6``)
+----------------------------------
+
+``make views-stq views-stq-eco`` (side by side, 4 threads each) then ``make
+check-views check-views-cases`` ran in the same clone on ``rebuild-6``'s
+databases and sign-off output, in 382 s together, and passed at both levels.
+Each level's 1,035 abstract pins and its obstructions equal the database. The
+models' output slack lies within 26.4 ps of sign-off's at every corner. Input
+slack lies within 75.6 ps at SS, against a tolerance of 10% of the period
+(117.6 ps). At ``stq_eco``, one input, ``st1_req_addr[3]``, reads 163.7 ps
+below sign-off at TT and 115.9 ps below at FF. The check counts the TT figure
+as an input whose own worst path lies under the one that sign-off records
+for the endpoint, and the FF figure is within the tolerance. That input's
+paths were not read further. Both bad inputs failed as they should (a moved
+``clk`` pin, a shifted ``st0_rsp_valid`` arc). The views of ``stq_eco`` now
+include its Vt step.
