@@ -619,3 +619,12 @@ for the endpoint, and the FF figure is within the tolerance. That input's
 paths were not read further. Both bad inputs failed as they should (a moved
 ``clk`` pin, a shifted ``st0_rsp_valid`` arc). The views of ``stq_eco`` now
 include its Vt step.
+
+CI on an idle machine (``ci-s11``)
+----------------------------------
+
+``.ci/run`` in a clean clone of ``1ce1eda`` with an empty HOME passed in 665 s
+(11.1 minutes), with nothing else running. ``make checks`` with ``DB`` set to
+``rebuild-6``'s ``stq_eco`` database then passed: SLVT 11.8% (7,749 of
+65,468), ``clk`` register skew 87.9 ps at SS and 65.0 ps at FF, reset and scan
+PASS, the same figures as on ``late-eco-vt-1``.
