@@ -12,18 +12,29 @@ $(FLOW_BUILD)/6_3_setup.odb: $(FLOW_BUILD)/6_3_setup.sha256
 	$(call run_stage,6_cts,$(OPENROAD_STAGE) flow/scripts/cts.tcl)
 	@cat $(FLOW_REPORTS)/cts_timing.txt
 
-# Hold repair
-$(FLOW_BUILD)/6_cts.sha256: $(FLOW_BUILD)/6_3_setup.odb flow/scripts/hold.tcl flow/settings.tcl flow/layer_rc.tcl FORCE
+# Hold repair, functional mode
+$(FLOW_BUILD)/6_4_hold.sha256: $(FLOW_BUILD)/6_3_setup.odb flow/scripts/hold.tcl flow/settings.tcl flow/layer_rc.tcl \
+	flow/sdc/stq_func.sdc flow/sdc/stq_scan.sdc FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/6_4_hold.odb: $(FLOW_BUILD)/6_4_hold.sha256
+	$(call run_stage,6_hold,$(OPENROAD_STAGE) flow/scripts/hold.tcl)
+	@cat $(FLOW_REPORTS)/hold_timing.txt
+
+# Hold repair, shift mode
+$(FLOW_BUILD)/6_cts.sha256: $(FLOW_BUILD)/6_4_hold.odb flow/scripts/shift_hold.tcl flow/settings.tcl flow/layer_rc.tcl \
+	flow/sdc/stq_shift.sdc flow/sdc/stq_scan.sdc FORCE
 	$(stamp)
 
 $(FLOW_BUILD)/6_cts.odb: $(FLOW_BUILD)/6_cts.sha256
-	$(call run_stage,6_hold,$(OPENROAD_STAGE) flow/scripts/hold.tcl)
-	@cat $(FLOW_REPORTS)/hold_timing.txt
+	$(call run_stage,6_shift_hold,$(OPENROAD_STAGE) flow/scripts/shift_hold.tcl)
+	@cat $(FLOW_REPORTS)/shift_hold_timing.txt
 
 cts: $(FLOW_BUILD)/6_cts.odb
 
 # Global route and repair on its estimates
-$(FLOW_BUILD)/7_groute.sha256: $(FLOW_BUILD)/6_cts.odb flow/scripts/groute.tcl flow/settings.tcl flow/layer_rc.tcl FORCE
+$(FLOW_BUILD)/7_groute.sha256: $(FLOW_BUILD)/6_cts.odb flow/scripts/groute.tcl flow/settings.tcl flow/layer_rc.tcl \
+	flow/sdc/stq_func.sdc flow/sdc/stq_scan.sdc FORCE
 	$(stamp)
 
 $(FLOW_BUILD)/7_groute.odb: $(FLOW_BUILD)/7_groute.sha256
@@ -74,7 +85,8 @@ $(FLOW_BUILD)/8_vt.odb: $(FLOW_BUILD)/8_vt.sha256
 eco: $(FLOW_BUILD)/8_vt.odb
 
 # Hand-off netlist, DEF and SDC
-$(FLOW_BUILD)/9_final.sha256: $(FLOW_BUILD)/8_vt.odb flow/scripts/final.tcl flow/settings.tcl FORCE
+$(FLOW_BUILD)/9_final.sha256: $(FLOW_BUILD)/8_vt.odb flow/scripts/final.tcl flow/settings.tcl flow/sdc/stq_func.sdc \
+	flow/sdc/stq_scan.sdc FORCE
 	$(stamp)
 
 $(FLOW_BUILD)/9_final.odb: $(FLOW_BUILD)/9_final.sha256

@@ -76,9 +76,9 @@ write_timing $report "before hold repair"
 
 # Hold repair
 # Most misses are input ports, whose minimum input delay of 0 counts from the mean clock arrival while OCV makes
-# the capturing clock late. Shift paths between branches were the rest until the chains were stitched along the
-# tree's leaves. The repair is capped at 8% of the instances as a guard only: on the first tree, before the scan
-# ports had buffers, it kept adding buffers that changed nothing, and its iteration limit does not bind.
+# the capturing clock late. The shift paths are repaired in the next stage, in the shift mode. The repair is
+# capped at 8% of the instances as a guard only: on the first tree, before the scan ports had buffers, it kept
+# adding buffers that changed nothing, and its iteration limit does not bind.
 set cells_before [llength [[ord::get_db_block] getInsts]]
 # Reaching the cap is reported as an error (RSZ-0060), which is recorded and left to global route.
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 8 -verbose} message]} {
@@ -92,7 +92,7 @@ write_timing $report "after hold repair"
 
 detailed_placement
 check_placement -verbose
-write_db $build/6_cts.odb
+write_db $build/6_4_hold.odb
 
 # Timing after legalization
 estimate_parasitics -placement

@@ -4,17 +4,12 @@ set eco $::env(ECO_BUILD)
 set reports $eco/reports
 read_db $eco/9_eco.odb
 
-# Sign-off's view
-# The flow's view leaves scan_en free, and its paths to the clock gates' enables read -114.7 ps after the ECO
-# (run late-eco-5). Those paths stopped the ECO's setup repair short of its margin, and one path into an
-# entry tag flop then missed by 3.1 ps in sign-off. So setup is judged here with scan_en at 0, as sign-off does.
-set ::env(SIGNOFF_MODE) func
 read_parasitics $eco/9_eco.spef
 read_constraints $eco/9_eco.spef
 set_dont_use $dont_use_cells
 
 set report [open $reports/late_kit_vt_timing.txt w]
-write_timing $report "after the ECO, late kit extraction, scan_en at 0"
+write_timing $report "after the ECO, late kit extraction"
 report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $reports/late_kit_vt_setup_before.txt
 
 # Vt swaps
@@ -22,13 +17,8 @@ report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $repo
 set before [footprints]
 swap_to_slvt 10 $report
 check_footprints $before
-write_timing $report "after the Vt swaps, same wires, scan_en at 0"
+write_timing $report "after the Vt swaps, same wires"
 report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $reports/late_kit_vt_setup_after.txt
-
-# Hold in both modes
-# With scan_en free again, the shift paths are timed for hold as well.
-unset_case_analysis [get_ports scan_en]
-write_timing $report "after the Vt swaps, scan_en free"
 close $report
 
 write_db $eco/9_eco_vt.odb

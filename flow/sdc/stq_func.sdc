@@ -12,11 +12,9 @@ set_clock_uncertainty -hold 8 [get_clocks {clk aclk}]
 # Test inputs
 # scan_mode only selects the raw resets for test, so it is 0 in this mode.
 set_case_analysis 0 [get_ports scan_mode]
-# Sign-off holds scan_en at 0. The flow leaves it free, so that the shift paths get their hold repair with the
-# functional ones and the enable net is buffered for its real load.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-    set_case_analysis 0 [get_ports scan_en]
-}
+# The shift paths are repaired for hold in the shift mode's own view, and the enable net is buffered by its own
+# tree, so scan_en is 0 here for the flow as for sign-off.
+set_case_analysis 0 [get_ports scan_en]
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
