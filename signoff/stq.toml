@@ -27,13 +27,18 @@ model = ["model/fakeregfile_32x46.sv"]
 [power]
 workload = "test=workload"
 
-# Counter test
-# CNT_SEARCH reaches bit 18 only after 2^18 searches (about 87,600 cycles), too long to repeat on the gate
-# netlists, so this run is a bench of its own, which gate simulation leaves out.
+# Counter test and crossing check
+# CNT_SEARCH reaches bit 18 only after 2^18 searches (about 87,600 cycles), and every run of the design's bench is
+# repeated on both gate netlists from four starts, so this run is a bench of its own. The same bench binds a check
+# to the register slice that the request fields stay as launched until the acknowledge returns. The gate netlists
+# and the mutated design have no stq_csr instance, so there it prints that it was skipped.
 [[extra_bench]]
 top = "stq_tb"
-files = ["model/stq_ref_pkg.sv", "tb/stq_core_pkg.sv", "tb/stq_tb.sv"]
-plusargs = ["+test=search_count"]
+files = ["model/stq_ref_pkg.sv", "tb/stq_core_pkg.sv", "tb/stq_tb.sv", "tb/stq_crossing_check.sv"]
+plusargs = [
+    "+test=search_count", "+test=random +seed=1", "+test=backpressure +seed=2", "+test=parity",
+    "+test=csr_reset", "+test=core_reset", "+test=axi_reset",
+]
 
 # Scan that the flow stitches
 [[inserted]]

@@ -62,13 +62,14 @@ model = ["model/fakeregfile_32x46.sv"]
 [power]
 workload = "test=workload"
 
-# Counter test
-# CNT_SEARCH reaches bit 18 only after 2^18 searches (about 87,600 cycles), too long to repeat on the gate
-# netlists, so this run is a bench of its own, which gate simulation leaves out.
+# Counter test and crossing check, as for the stock level
 [[extra_bench]]
 top = "stq_tb"
-files = ["model/stq_ref_pkg.sv", "tb/stq_core_pkg.sv", "tb/stq_tb.sv"]
-plusargs = ["+test=search_count"]
+files = ["model/stq_ref_pkg.sv", "tb/stq_core_pkg.sv", "tb/stq_tb.sv", "tb/stq_crossing_check.sv"]
+plusargs = [
+    "+test=search_count", "+test=random +seed=1", "+test=backpressure +seed=2", "+test=parity",
+    "+test=csr_reset", "+test=core_reset", "+test=axi_reset",
+]
 
 # Scan that the flow stitches
 [[inserted]]
