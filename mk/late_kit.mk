@@ -25,7 +25,7 @@ late-kit: $(LATE_KIT_FILES)
 
 # ECO
 # The stock database is only read. Logs and reports stay in the ECO's own folder.
-$(ECO_BUILD)/9_eco.sha256: $(ECO_STOCK_DB) $(LATE_KIT_FILES) flow/scripts/late_kit_eco.tcl flow/scripts/eco_common.tcl flow/settings.tcl \
+$(ECO_BUILD)/9_eco.sha256: $(ECO_STOCK_DB) $(LATE_KIT_FILES) flow/scripts/late_kit_eco.tcl flow/scripts/eco_common.tcl flow/scripts/eco_route.tcl flow/settings.tcl \
 	flow/sdc/stq_func.sdc flow/sdc/stq_scan.sdc FORCE
 	$(stamp)
 

@@ -53,7 +53,7 @@ $(FLOW_BUILD)/8_route.odb: $(FLOW_BUILD)/8_route.sha256
 route: $(FLOW_BUILD)/8_route.odb
 
 # Closure ECO on the extracted routed design
-$(FLOW_BUILD)/8_eco.sha256: $(FLOW_BUILD)/8_route.odb flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/settings.tcl flow/layer_rc.tcl \
+$(FLOW_BUILD)/8_eco.sha256: $(FLOW_BUILD)/8_route.odb flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/eco_route.tcl flow/settings.tcl flow/layer_rc.tcl \
 	flow/sdc/stq_func.sdc flow/sdc/stq_scan.sdc FORCE
 	$(stamp)
 
@@ -62,7 +62,7 @@ $(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/8_eco.sha256
 	@cat $(FLOW_REPORTS)/eco_timing.txt
 
 # Second round on the rerouted design: slew and capacitance, then a full reroute
-$(FLOW_BUILD)/8_fix.sha256: $(FLOW_BUILD)/8_eco.odb flow/scripts/eco_slew.tcl flow/scripts/eco_common.tcl flow/settings.tcl flow/layer_rc.tcl \
+$(FLOW_BUILD)/8_fix.sha256: $(FLOW_BUILD)/8_eco.odb flow/scripts/eco_slew.tcl flow/scripts/eco_common.tcl flow/scripts/eco_route.tcl flow/settings.tcl flow/layer_rc.tcl \
 	flow/sdc/stq_func.sdc flow/sdc/stq_scan.sdc FORCE
 	$(stamp)
 

@@ -1,5 +1,6 @@
 # stq closure ECO on the routed database
 source flow/scripts/eco_common.tcl
+source flow/scripts/eco_route.tcl
 set build $::env(FLOW_BUILD)
 set reports $::env(FLOW_REPORTS)
 read_db $build/8_route.odb
@@ -7,8 +8,10 @@ read_db $build/8_route.odb
 # Extraction
 # The kit has one set of extraction rules, which sign-off reads for every corner.
 define_process_corner -ext_model_index 0 X
+set copies [copy_wires]
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/8_route.spef
+restore_wires $copies
 read_parasitics $build/8_route.spef
 read_constraints $build/8_route.spef
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -20,6 +23,7 @@ set report [open $reports/eco_timing.txt w]
 write_timing $report "routed, extracted"
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/eco_setup_before.txt
 report_checks -path_delay min -group_path_count 5 -corner fast -digits 1 > $reports/eco_hold_before.txt
+set records [record_paths 1000]
 
 # Register file write clocks
 # The plan holds each write clock within a tenth of the registers' mean arrival. Aimed at the mean on placement
@@ -102,13 +106,13 @@ if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percen
 legalize_changes $before
 lassign [eco_changes $before $pins_before] counts changed_nets
 puts $report "cells: $counts; nets whose pins changed or moved: [llength $changed_nets]"
-remove_signal_wires
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+set removed [eco_global_route $changed_nets $reports/eco_congestion.rpt]
 estimate_parasitics -global_routing
 write_timing $report "after repair, on global route estimates"
 
 # Route, fill and extract again
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+puts $report "wires removed from changed nets: $removed"
+route_changes $changed_nets $reports/eco_drc.rpt $report
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
@@ -121,6 +125,7 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/8_eco.spef
 read_parasitics $build/8_eco.spef
 write_timing $report "after the ECO, extracted"
+compare_paths $records $changed_nets $report
 close $report
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/eco_setup_after.txt
 report_checks -path_delay min -group_path_count 5 -corner fast -digits 1 > $reports/eco_hold_after.txt

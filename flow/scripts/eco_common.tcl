@@ -136,19 +136,6 @@ proc eco_changes {before pins_before} {
     return [list $counts [lsort -unique $changed_nets] $moved]
 }
 
-# The router does not keep the wires of unchanged nets: with only the changed nets' wires removed it routed every
-# net again over the old wires and stood at 2.7 million violations after its first pass, and it can stop with
-# DRT-1231 on nets that were not touched. So every signal wire goes, the global route's guides stay, and the
-# whole design is routed again.
-proc remove_signal_wires {} {
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}
-
 # Vt swaps on a routed design
 # A cell of another Vt has the same footprint and pins, so the wires and their extraction stay valid. The cells
 # of every path under the margin at the slow corner go to SLVT, a few rounds over. Flops, clock gates and
@@ -203,4 +190,82 @@ proc swap_to_slvt {margin report} {
         if {!$round_swaps} break
     }
     puts $report "cells moved to SLVT: $swaps"
+}
+
+# Setup of paths that an ECO leaves alone
+# The worst path to each of the worst register and port endpoints at SS is recorded with its nets before the
+# repair. After the route, the endpoints whose worst path crossed no changed net before and after are timed
+# again, and the largest move is reported. Gate endpoints of the reset bounds are left out, since a repair may
+# remove their cells.
+proc path_nets {path} {
+    set nets {}
+    foreach point [get_property $path points] {
+        set net [[get_property $point pin] net]
+        if {$net ne "NULL"} {
+            lappend nets [get_full_name $net]
+        }
+    }
+    return [lsort -unique $nets]
+}
+
+proc record_paths {count} {
+    set records {}
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count $count -endpoint_path_count 1] {
+        set endpoint [get_property $path endpoint]
+        if {![$endpoint is_top_level_port]} {
+            set master [[sta::sta_to_db_inst [$endpoint instance]] getMaster]
+            if {![$master isBlock] && ![regexp {^(SDF|DFF|ICG)} [$master getName]]} continue
+        }
+        lappend records [list $endpoint [get_full_name $endpoint] [get_property $path slack] [path_nets $path]]
+    }
+    return $records
+}
+
+proc compare_paths {records changed_nets report} {
+    set changed [dict create]
+    foreach net $changed_nets {
+        dict set changed $net 1
+    }
+    set untouched 0
+    set largest 0.0
+    set largest_endpoint ""
+    foreach record $records {
+        lassign $record endpoint name slack nets
+        set path [find_timing_paths -path_delay max -corner slow -to $endpoint -group_path_count 1]
+        if {![llength $path]} continue
+        set crossed 0
+        foreach net [concat $nets [path_nets $path]] {
+            if {[dict exists $changed $net]} {
+                set crossed 1
+                break
+            }
+        }
+        if {$crossed} continue
+        set move [expr {[get_property $path slack] - $slack}]
+        if {abs($move) > abs($largest)} {
+            set largest $move
+            set largest_endpoint $name
+        }
+        incr untouched
+    }
+    puts $report [format "untouched paths: %d of %d recorded endpoints, largest setup move %+.1f ps (%s)" \
+        $untouched [llength $records] $largest $largest_endpoint]
+}
+
+# Detailed route of the changed nets, or of every net
+# The incremental route keeps every other wire (flow/scripts/eco_route.tcl). Should it stop or leave violations,
+# every signal wire goes and the whole design is routed again from the kept guides, as before, and the report
+# says so.
+proc route_changes {nets drc_report report} {
+    if {![catch {eco_detailed_route $nets $drc_report} result] && [lindex $result 1] == 0} {
+        puts $report "incremental detailed route: nets rerouted after DRT-1231 [lindex $result 0], no violation left"
+        return
+    }
+    puts $report "incremental detailed route failed ($result), so every net is routed again"
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 }

@@ -1,5 +1,6 @@
 # stq late kit ECO on the stock routed database
 source flow/scripts/eco_common.tcl
+source flow/scripts/eco_route.tcl
 set eco $::env(ECO_BUILD)
 set late_kit $::env(LATE_KIT_BUILD)
 set reports $eco/reports
@@ -172,8 +173,10 @@ set db [ord::get_db]
 
 # Extraction with the late kit's rules
 define_process_corner -ext_model_index 0 X
+set copies [copy_wires]
 extract_parasitics -ext_model_file $late_kit/rcx_patterns.rules
 write_spef $eco/9_stock.spef
+restore_wires $copies
 read_parasitics $eco/9_stock.spef
 read_constraints $eco/9_stock.spef
 source $late_kit/layer_rc.tcl
@@ -289,8 +292,7 @@ puts $report "cells, replacements included: $counts; nets whose pins changed or 
 if {$moved ne {}} {
     puts $report "stock cells moved: [lrange [lsort $moved] 0 19]"
 }
-remove_signal_wires
-global_route -end_incremental -congestion_report_file $reports/late_kit_congestion.rpt
+set removed [eco_global_route $changed_nets $reports/late_kit_congestion.rpt]
 estimate_parasitics -global_routing
 write_timing $report "after repair, on global route estimates"
 
@@ -298,7 +300,8 @@ write_timing $report "after repair, on global route estimates"
 # The router sees the fill, as in the stock flow.
 filler_placement $fill_cells
 global_connect
-detailed_route -output_drc $reports/late_kit_drc.rpt -droute_end_iter 64 -verbose 1
+puts $report "wires removed from changed nets: $removed"
+route_changes $changed_nets $reports/late_kit_drc.rpt $report
 set violations 0
 if {[file exists $reports/late_kit_drc.rpt]} {
     set stream [open $reports/late_kit_drc.rpt]

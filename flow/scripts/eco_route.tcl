@@ -1,0 +1,120 @@
+# Incremental route after an ECO on a routed database
+# Sourced after eco_common.tcl. The session reads a routed database, copies the wires around extraction
+# (copy_wires, restore_wires), calls global_route -start_incremental before the repair, which then takes every
+# net's guides from the database, legalizes, and calls eco_route with the nets that eco_changes returns.
+# Only those nets lose their wires. The global router routes again the nets that the repair and legalization
+# changed and writes their guides, and the other nets keep theirs. The detailed router reads every wire and
+# guide, keeps the wires it finds and routes the nets without one. It still rips up a kept net that takes part
+# in a violation, so a few nets beside the changes can move (run eco-route-gcd: 6 for 20 changed nets).
+# Neither a net's do-not-touch flag nor a FIXED wire keeps a net from it. A frozen net copied into special
+# wires does not move, but the router then finds end-of-line violations against the copies: 3,708 after the
+# first pass on stq with the nets near the changes left free (run eco-route-stq), so nets are not frozen.
+
+# Extraction orders every wire again: it keeps the segments but drops the router's patches, and changed the
+# wires of 43,032 of stq's 66,076 signal nets and 290 of gcd's 441 (run eco-route-stq). A wire that the router
+# keeps must be the router's own, so the wires are copied before extraction and put back after it:
+#   set copies [copy_wires]; extract_parasitics ...; write_spef ...; restore_wires $copies
+proc copy_wires {} {
+    set block [ord::get_db_block]
+    set copies {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set copy [odb::dbWire_create $block]
+        $copy append $wire
+        lappend copies $net $copy
+    }
+    return $copies
+}
+
+proc restore_wires {copies} {
+    foreach {net copy} $copies {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        $copy attach $net
+    }
+}
+
+proc destroy_wires {names} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco_route: no net $name"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    return $count
+}
+
+# Nets named in the router's lines, by net or by pin (instance/pin)
+proc nets_named_in {text} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach word [regexp -all -inline {[^\s,;:'"()]+} $text] {
+        set word [string trimright $word .]
+        set net [$block findNet $word]
+        if {$net eq "NULL" && [regexp {^(?:PIN/)?(.+)/([^/]+)$} $word -> inst pin]} {
+            set term [$block findITerm $inst/$pin]
+            if {$term ne "NULL"} {
+                set net [$term getNet]
+            }
+        }
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets [$net getName]
+        }
+    }
+    return [lsort -unique $nets]
+}
+
+# The changed nets lose their wires, and the global route of the nets that changed is redone. Returns the
+# number of wires removed.
+proc eco_global_route {nets congestion_report} {
+    set removed [destroy_wires $nets]
+    puts "eco_route: wires removed from $removed of [llength $nets] changed nets"
+    global_route -end_incremental -congestion_report_file $congestion_report
+    return $removed
+}
+
+# Detailed route of the nets without wires. A route that stops on a pin without access point (DRT-1231) of a
+# net that kept its wire runs again with that net's wire removed too, twice at most. Returns {retried nets,
+# violations left}.
+proc eco_detailed_route {nets drc_report} {
+    set retried {}
+    for {set attempt 1} {1} {incr attempt} {
+        set failed [catch {tee -variable log [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]} \
+            message]
+        if {!$failed} break
+        set more {}
+        foreach net [nets_named_in "$message\n[join [lsearch -all -inline [split $log \n] *DRT-1231*] \n]"] {
+            if {$net ni $nets && $net ni $retried} {
+                lappend more $net
+            }
+        }
+        if {$attempt > 2 || ![string match *DRT-1231* "$message $log"] || ![llength $more]} {
+            error $message
+        }
+        puts "eco_route: DRT-1231 on [llength $more] nets that kept their wires, removed and routed again: $more"
+        destroy_wires $more
+        lappend retried {*}$more
+    }
+    set violations 0
+    if {[file exists $drc_report]} {
+        set stream [open $drc_report]
+        set violations [regexp -all -line {^\s*violation type} [read $stream]]
+        close $stream
+    }
+    return [list [llength $retried] $violations]
+}
+
+# eco_route nets congestion_report drc_report: nets are the changed nets that eco_changes returns. Returns
+# {wires removed, nets retried after DRT-1231, violations left}.
+proc eco_route {nets congestion_report drc_report} {
+    set removed [eco_global_route $nets $congestion_report]
+    return [list $removed {*}[eco_detailed_route $nets $drc_report]]
+}
