@@ -196,7 +196,7 @@ def lookup(table, load):
 # Sign-off facts of one mode and corner, times in ps
 def signoff_facts(mode, corner):
     facts = {"period": {}, "uncertainty": {}, "input": {}, "output": {}, "load": {}, "reference": {},
-             "ports": {}, "constant": set(), "exception": set(), "output_slack": {}, "input_slack": {}}
+             "ports": {}, "constant": set(), "exception": set(), "output_slack": {}}
     path = os.path.join(signoff, "timing", mode, corner, "sta.tsv")
     with open(path) as stream:
         rows = [line.rstrip("\n").split("\t") for line in stream]
@@ -216,8 +216,6 @@ def signoff_facts(mode, corner):
             slack = float(row[4]) * 1000
             if row[3] == "1" and row[2] == "output setup":
                 facts["output_slack"][row[5]] = min(slack, facts["output_slack"].get(row[5], slack))
-            elif "/" not in row[6]:
-                facts["input_slack"][row[6]] = min(slack, facts["input_slack"].get(row[6], slack))
         elif kind == "sdc":
             command, words = row[1], row[2:]
             if command == "set_clock_uncertainty" and words[0] == "-setup":
@@ -247,6 +245,22 @@ def driver_delays(mode, corner):
     return delays
 
 
+# Each input's own worst setup slack at one corner, from the project's timing session on the views
+def input_slacks(corner):
+    slacks = {}
+    path = os.path.join(os.environ["VIEWS_INPUT_SLACKS"], f"inputs_{corner}.tsv")
+    with open(path) as stream:
+        rows = [line.rstrip("\n").split("\t") for line in stream]
+    if not rows or rows[-1] != ["end"]:
+        raise ValueError(f"{path} is incomplete")
+    for row in rows[:-1]:
+        if len(row) != 2:
+            raise ValueError(f"{path}: cannot read {row}")
+        if row[1] != "none":
+            slacks[row[0]] = float(row[1])
+    return slacks
+
+
 # Tolerance
 # The models carry no on-chip variation and have ideal edges at the inputs. Sign-off derates the reference latency,
 # the data path and the capture latency by 5%, together up to about 1.6 periods, and drives each input through a
@@ -262,11 +276,12 @@ for corner in corners:
         model = liberty_pins(texts[f"stq_{corner}.lib"])
         facts = signoff_facts(mode, corner)
         drivers = driver_delays(mode, corner)
+        facts["input_slack"] = input_slacks(corner)
     except (OSError, ValueError, IndexError, KeyError) as error:
         fail(f"{corner}: cannot read the model or sign-off: {error}")
         continue
     compared = {"input": [], "output": []}
-    below = skipped = unrecorded = 0
+    skipped = 0
     for port, direction in sorted(facts["ports"].items()):
         if direction not in ("input", "output") or port not in facts[direction]:
             continue
@@ -284,9 +299,6 @@ for corner in corners:
                       "output": ("rising_edge", ("cell_rise", "cell_fall"))}[direction]
         tables = [arc["tables"] for arc in model[port]["arcs"] if arc["related"] == clock and arc["type"] == kind]
         measured = facts[f"{direction}_slack"].get(port)
-        if direction == "input" and tables and measured is None:
-            unrecorded += 1
-            continue
         if not tables and measured is None:
             skipped += 1
             continue
@@ -308,10 +320,7 @@ for corner in corners:
         difference = implied - measured
         limit = TOLERANCE * facts["period"][clock]
         compared[direction].append((difference, port))
-        # Sign-off keeps each endpoint's worst path only, so an input's recorded slack can lie above its own worst.
-        if direction == "input" and difference < -limit:
-            below += 1
-        elif abs(difference) > limit:
+        if abs(difference) > limit:
             fail(f"{corner}: {port} model slack {implied:.1f} ps, sign-off {measured:.1f} ps")
     for direction in ("output", "input"):
         found = sorted(compared[direction])
@@ -320,9 +329,7 @@ for corner in corners:
             continue
         print(f"views: {corner} {direction}s {len(found)} compared, model minus sign-off from {found[0][0]:+.1f} ps "
               f"({found[0][1]}) to {found[-1][0]:+.1f} ps ({found[-1][1]})")
-    print(f"views: {corner} not compared: {unrecorded} inputs without a path in sign-off's worst path of any "
-          f"endpoint, {below} inputs whose own worst lies further below it, {skipped} ports constant, "
-          f"under a path exception or untimed")
+    print(f"views: {corner} not compared: {skipped} ports constant, under a path exception or untimed")
 
 print(f"check_views {'FAIL' if failures else 'PASS'}")
 sys.exit(1 if failures else 0)
