@@ -112,3 +112,17 @@ $(FLOW_BUILD)/9_final.gds: $(FLOW_BUILD)/9_final.odb
 		-r $(FLOW_HOME)/util/def2stream.py)
 
 gds: $(FLOW_BUILD)/9_final.gds
+
+# Wires that the ECOs changed, against the nets they changed and the nets that their routes removed by name.
+# Not part of make signoff.
+ECO_WIRES = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 timeout 1800 openroad -no_init -threads 1 -exit scripts/eco_wires.tcl
+rerouted = $(wildcard $(1)_rerouted.txt)
+
+.PHONY: check-eco-wires
+check-eco-wires:
+	set -o pipefail; ECO_WIRES_BEFORE=$(FLOW_BUILD)/8_route.odb ECO_WIRES_AFTER=$(FLOW_BUILD)/8_eco.odb \
+		ECO_WIRES_REROUTED=$(call rerouted,$(FLOW_REPORTS)/eco_drc) $(ECO_WIRES) | grep "^eco_wires"
+	set -o pipefail; ECO_WIRES_BEFORE=$(FLOW_BUILD)/8_eco.odb ECO_WIRES_AFTER=$(FLOW_BUILD)/8_fix.odb \
+		ECO_WIRES_REROUTED=$(call rerouted,$(FLOW_REPORTS)/eco_slew_drc) $(ECO_WIRES) | grep "^eco_wires"
+	set -o pipefail; ECO_WIRES_BEFORE=$(FLOW_BUILD)/9_final.odb ECO_WIRES_AFTER=$(ECO_BUILD)/9_eco.odb \
+		ECO_WIRES_REROUTED=$(call rerouted,$(ECO_BUILD)/reports/late_kit_drc) $(ECO_WIRES) | grep "^eco_wires"

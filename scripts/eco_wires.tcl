@@ -2,7 +2,9 @@
 # ECO_WIRES_BEFORE and ECO_WIRES_AFTER are the routed databases before and after the ECO. A net's wire is its
 # set of segments, vias and patches, compared as geometry, so that a wire written again in another order is
 # the same wire. A net is changed when its pins changed or one of its cells was added, resized, moved or
-# removed. Any other net whose wire differs fails the check: an incremental route leaves it as it was.
+# removed. Any other net whose wire differs fails the check: an incremental route leaves it as it was. Nets
+# that the route removed by name after a round (ECO_WIRES_REROUTED, the stage's *_rerouted.txt, optional)
+# are counted apart and do not fail it.
 foreach name {ECO_WIRES_BEFORE ECO_WIRES_AFTER} {
     if {![info exists ::env($name)] || ![file readable $::env($name)]} {
         error "$name is not set to a readable database"
@@ -144,14 +146,29 @@ foreach net [lsort -unique [concat [dict keys [dict get $before pins]] [dict key
 }
 
 # Wires
+set rerouted [dict create]
+if {[info exists ::env(ECO_WIRES_REROUTED)] && $::env(ECO_WIRES_REROUTED) ne ""} {
+    if {![file readable $::env(ECO_WIRES_REROUTED)]} {
+        error "ECO_WIRES_REROUTED is not readable: $::env(ECO_WIRES_REROUTED)"
+    }
+    set stream [open $::env(ECO_WIRES_REROUTED)]
+    foreach net [split [string trim [read $stream]] \n] {
+        dict set rerouted $net 1
+    }
+    close $stream
+}
 set changed {}
 set untouched {}
+set named {}
 foreach net [lsort -unique [concat [dict keys [dict get $before wires]] [dict keys [dict get $after wires]]]] {
     set old [expr {[dict exists $before wires $net] ? [dict get $before wires $net] : {}}]
     set new [expr {[dict exists $after wires $net] ? [dict get $after wires $net] : {}}]
     if {$old eq $new} continue
     lappend changed $net
-    if {![dict exists $touched $net]} {
+    if {[dict exists $touched $net]} continue
+    if {[dict exists $rerouted $net]} {
+        lappend named $net
+    } else {
         lappend untouched $net
     }
 }
@@ -160,7 +177,8 @@ set signal_nets [dict size [dict get $after wires]]
 puts "eco_wires: cells [join [lmap kind {added resized moved removed} {format "%s %d" $kind [dict get $cell_counts $kind]}] {, }]"
 puts "eco_wires: signal nets $signal_nets, nets whose pins changed $pin_changes,\
     nets connected to changes [dict size $touched]"
-puts "eco_wires: nets whose wires changed [llength $changed], of them untouched [llength $untouched]"
+puts "eco_wires: nets whose wires changed [llength $changed], of them untouched [llength $untouched],\
+    rerouted by name after a round [llength $named]"
 foreach net [lrange $untouched 0 9] {
     puts "eco_wires: untouched net with a changed wire: $net"
 }

@@ -258,7 +258,8 @@ proc compare_paths {records changed_nets report} {
 # says so.
 proc route_changes {nets drc_report report} {
     if {![catch {eco_detailed_route $nets $drc_report} result] && [lindex $result 1] == 0} {
-        puts $report "incremental detailed route: nets rerouted after DRT-1231 [lindex $result 0], no violation left"
+        puts $report "incremental detailed route: no violation left after [lindex $result 2] rounds, [lindex $result 0]\
+            nets rerouted after a round"
         return
     }
     puts $report "incremental detailed route failed ($result), so every net is routed again"

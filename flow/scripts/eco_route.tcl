@@ -81,39 +81,78 @@ proc eco_global_route {nets congestion_report} {
     return $removed
 }
 
-# Detailed route of the nets without wires. A route that stops on a pin without access point (DRT-1231) of a
-# net that kept its wire runs again with that net's wire removed too, twice at most. Returns {retried nets,
-# violations left}.
-proc eco_detailed_route {nets drc_report} {
-    set retried {}
-    for {set attempt 1} {1} {incr attempt} {
-        set failed [catch {tee -variable log [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]} \
-            message]
-        if {!$failed} break
-        set more {}
-        foreach net [nets_named_in "$message\n[join [lsearch -all -inline [split $log \n] *DRT-1231*] \n]"] {
-            if {$net ni $nets && $net ni $retried} {
-                lappend more $net
-            }
-        }
-        if {$attempt > 2 || ![string match *DRT-1231* "$message $log"] || ![llength $more]} {
-            error $message
-        }
-        puts "eco_route: DRT-1231 on [llength $more] nets that kept their wires, removed and routed again: $more"
-        destroy_wires $more
-        lappend retried {*}$more
+# Nets that the violations of a detailed route's report name (its "srcs:" lines)
+proc nets_in_violations {drc_report} {
+    set stream [open $drc_report]
+    set lines [lsearch -all -inline -regexp [split [read $stream] \n] {^\s*srcs:}]
+    close $stream
+    return [nets_named_in [string map {net: " "} [join $lines \n]]]
+}
+
+proc violation_count {drc_report} {
+    if {![file exists $drc_report]} {
+        error "eco_route: no report $drc_report"
     }
-    set violations 0
-    if {[file exists $drc_report]} {
-        set stream [open $drc_report]
-        set violations [regexp -all -line {^\s*violation type} [read $stream]]
+    set stream [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type} [read $stream]]
+    close $stream
+    return $violations
+}
+
+# Detailed route of the nets without wires, in four rounds at most. The router rips up a kept wire only where
+# its own search reaches it, and on release 1.2's first closure ECO it stopped twice on a pin without access
+# point (DRT-1231) of a kept net, and then stood at 275 violations for 64 iterations, most of them shorts
+# between kept nets and the nets of new hold buffers (run rel12-record-1). So a round that stops on DRT-1231,
+# or ends with violations, removes the wires of every net that the router's lines or the violations name,
+# kept or new, and the next round routes them from their guides. Each round but the last stops after 12
+# iterations. The nets rerouted so are listed in NAME_rerouted.txt beside the report NAME.rpt, for
+# scripts/eco_wires.tcl. Returns {nets rerouted after a round, violations left, rounds}.
+proc eco_detailed_route {nets drc_report} {
+    set rounds 4
+    set retried {}
+    file delete -force [file rootname $drc_report]_rerouted.txt
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set iterations [expr {$round < $rounds ? 12 : 64}]
+        file delete -force $drc_report
+        set log ""
+        set failed [catch {tee -variable log [list detailed_route -output_drc $drc_report \
+            -droute_end_iter $iterations -verbose 1]} message]
+        if {$failed} {
+            if {![string match *DRT-1231* "$message $log"]} {
+                error $message
+            }
+            set named [nets_named_in "$message\n[join [lsearch -all -inline [split $log \n] *DRT-1231*] \n]"]
+            set cause "DRT-1231"
+        } else {
+            set violations [violation_count $drc_report]
+            if {$violations == 0} {
+                return [list [llength [lsort -unique $retried]] 0 $round]
+            }
+            set named [nets_in_violations $drc_report]
+            set cause "$violations violations"
+        }
+        if {$round == $rounds} {
+            break
+        }
+        set removed [destroy_wires $named]
+        puts "eco_route: round $round ended with $cause; wires removed from $removed of [llength $named] nets\
+            named there, routed again"
+        if {$removed == 0} {
+            break
+        }
+        lappend retried {*}$named
+        set stream [open [file rootname $drc_report]_rerouted.txt w]
+        puts $stream [join [lsort -unique $retried] \n]
         close $stream
     }
-    return [list [llength $retried] $violations]
+    if {$failed} {
+        error "eco_route: round $round stopped on DRT-1231"
+    }
+    return [list [llength [lsort -unique $retried]] $violations $round]
 }
 
 # eco_route nets congestion_report drc_report: nets are the changed nets that eco_changes returns. Returns
-# {wires removed, nets retried after DRT-1231, violations left}.
+# {wires removed, nets rerouted after a round, violations left, rounds}.
 proc eco_route {nets congestion_report drc_report} {
     set removed [eco_global_route $nets $congestion_report]
     return [list $removed {*}[eco_detailed_route $nets $drc_report]]
