@@ -253,16 +253,18 @@ proc compare_paths {records changed_nets report} {
 }
 
 # Detailed route of the changed nets, or of every net
-# The incremental route keeps every other wire (flow/scripts/eco_route.tcl). Should it stop or leave violations,
-# every signal wire goes and the whole design is routed again from the kept guides, as before, and the report
-# says so.
+# With ::eco_incremental_route set (flow/scripts/eco_route.tcl), the incremental route keeps every other wire;
+# should it stop or leave violations, every signal wire goes and the whole design is routed again from the kept
+# guides, and the report says so. Without it, the whole design is routed again at once.
 proc route_changes {nets drc_report report} {
-    if {![catch {eco_detailed_route $nets $drc_report} result] && [lindex $result 1] == 0} {
+    if {!$::eco_incremental_route} {
+        set result "not tried: ::eco_incremental_route is 0"
+    } elseif {![catch {eco_detailed_route $nets $drc_report} result] && [lindex $result 1] == 0} {
         puts $report "incremental detailed route: no violation left after [lindex $result 2] rounds, [lindex $result 0]\
             nets rerouted after a round"
         return
     }
-    puts $report "incremental detailed route failed ($result), so every net is routed again"
+    puts $report "incremental detailed route failed or off ($result), so every net is routed again"
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]

@@ -10,6 +10,13 @@
 # wires does not move, but the router then finds end-of-line violations against the copies: 3,708 after the
 # first pass on stq with the nets near the changes left free (run eco-route-stq), so nets are not frozen.
 
+# The incremental detailed route is off. On release 1.2's closure ECO (423 cells added, 160 resized) it ended
+# its rounds at 275 violations, which the router's passes after the third no longer worked on (each took no
+# time), and removing the wires of all 156 nets that they named brought back the same 275 (runs flow-2 and
+# rel12-record-1). Each such try cost 25 minutes before the full reroute, so the ECOs route every net again.
+# A session that sets ::eco_incremental_route to 1 after sourcing this file tries the incremental route first.
+set ::eco_incremental_route 0
+
 # Extraction orders every wire again: it keeps the segments but drops the router's patches, and changed the
 # wires of 43,032 of stq's 66,076 signal nets and 290 of gcd's 441 (run eco-route-stq). A wire that the router
 # keeps must be the router's own, so the wires are copied before extraction and put back after it:
