@@ -231,8 +231,10 @@ proc compare_paths {records changed_nets report} {
     set largest_endpoint ""
     foreach record $records {
         lassign $record endpoint name slack nets
-        set path [find_timing_paths -path_delay max -corner slow -to $endpoint -group_path_count 1]
-        if {![llength $path]} continue
+        # An endpoint in several path groups has a path in each
+        set path [lindex [find_timing_paths -path_delay max -corner slow -to $endpoint -group_path_count 1 \
+            -sort_by_slack] 0]
+        if {$path eq ""} continue
         set crossed 0
         foreach net [concat $nets [path_nets $path]] {
             if {[dict exists $changed $net]} {
