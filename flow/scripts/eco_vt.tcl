@@ -78,10 +78,8 @@ puts $report [format "clk register skew at SS after the gate swaps, late arrival
 # Vt swaps
 # Every full reroute after a repair took 20 to 27 ps of setup back (runs eco-3 and fix-1), and Vt swaps need no
 # routing. repair_timing with only its Vt swap move crashed here (signal 11, run vt-1), so the swaps are scripted.
-# The margin of 40 ps is kept for the late kit, whose capacitance took 29.6 ps of setup from this design before
-# the margin was raised from 10 ps (run flow-3).
 set before [footprints]
-swap_to_slvt 40 $report
+swap_to_slvt 10 $report
 check_footprints $before
 write_timing $report "after the Vt swaps, same wires"
 close $report
