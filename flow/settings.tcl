@@ -46,6 +46,16 @@ proc corner_libraries {corner} {
     return $libraries
 }
 
+# Design rules with the test inputs free
+# Both modes hold scan_en and scan_mode constant, and the timer then gives their nets no slew, so repair_design
+# passed over the scan enable tree, while sign-off judges its slew in every mode (0.96 ns at SS, run flow-3).
+proc repair_design_rules {args} {
+    set ports [get_ports {scan_en scan_mode}]
+    unset_case_analysis $ports
+    repair_design {*}$args
+    set_case_analysis 0 $ports
+}
+
 # Scan
 # Flattened names of the reset synchronizers' flops (both stages reset asynchronously) and of the first
 # stages of the two-flop synchronizers

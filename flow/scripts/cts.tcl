@@ -373,7 +373,7 @@ catch {report_clock_latency -clock {clk aclk} > $reports/cts_latency.txt}
 
 # Setup repair
 # Setup keeps 40 of the 60 ps of placement margin for global route. Hold follows in a stage of its own.
-repair_design
+repair_design_rules
 set cells_before_setup [count_instances]
 repair_timing -setup -setup_margin 40
 set setup_buffers [expr {[count_instances] - $cells_before_setup}]

@@ -92,7 +92,7 @@ set pins_before [net_pins]
 global_route -start_incremental
 # The whole design is routed again after the repair, and the new wires of a long net come out longer. Nets
 # repaired to the very limit then missed it by up to 8 ps of slew on the scan enable branches (run rebuild-1).
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_rules -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 # Hold repair can leave endpoints that it cannot mend and go on adding buffers, so it is capped.
 if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2 -verbose} message]} {

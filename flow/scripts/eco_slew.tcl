@@ -32,7 +32,7 @@ remove_fillers
 set before [instance_state]
 set pins_before [net_pins]
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10
+repair_design_rules -slew_margin 20 -cap_margin 10
 
 # Legalize and reroute
 legalize_changes $before

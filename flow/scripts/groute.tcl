@@ -113,7 +113,7 @@ write_timing $report "after global route"
 # Repair on routed estimates
 # Each repair moves cells, so the routes of the nets it touched are redone incrementally.
 global_route -start_incremental
-repair_design
+repair_design_rules
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_design.rpt
 estimate_parasitics -global_routing

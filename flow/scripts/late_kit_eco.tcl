@@ -276,7 +276,7 @@ write_timing $report "after the replacements, their new nets without parasitics"
 # rebuild-5), so slew takes the 20% of the closure ECO's second round, which also repairs on real wires.
 set setup_margin 45
 set hold_margin 12
-repair_design -slew_margin 20 -cap_margin 10
+repair_design_rules -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap,swap,buffer,clone,split"
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose} message]} {
     if {![string match "*RSZ-0060*" $message]} {

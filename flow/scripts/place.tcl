@@ -45,5 +45,18 @@ foreach master $tie_masters {
 # Timing-driven placement gained about 40 ps of setup slack and 18% of wire length over placement for wire length
 # alone.
 buffer_ports -inputs -outputs
+
+# Test input buffers
+# buffer_ports skips inputs under case analysis, and both modes hold scan_en and scan_mode constant, so each port
+# drove its whole trunk (643 ps of slew at scan_en in sign-off, run flow-3). They get a buffer at the pin.
+set block [ord::get_db_block]
+foreach port {scan_en scan_mode} {
+    set bterm [$block findBTerm $port]
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx12f_ASAP7_75t_R -location [list $x $y] \
+        -buffer_name input_$port -net_name input_net_$port
+}
 global_placement -density $place_density -timing_driven
 write_db $build/5_1_global.odb

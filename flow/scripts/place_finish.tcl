@@ -36,7 +36,7 @@ write_db $build/5_2_stitched.odb
 # Design rules and setup
 # Setup is repaired to 60 ps of slack, about 5% of the period, kept for the clock tree and the late kit's ECO.
 estimate_parasitics -placement
-repair_design
+repair_design_rules
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 60
 global_connect
