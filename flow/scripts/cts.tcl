@@ -73,6 +73,48 @@ foreach port {clk aclk} {
         -buffer_name clkport_$port -net_name clkport_net_$port
 }
 source flow/scripts/split_leaves.tcl
+
+# Far loads of the register tree
+# Leaf splitting hangs copies of a leaf on its parent's net and moves leaves to their sinks, so a parent can end
+# up driving loads across much of the core. One BUFx8 drove 14 loads over 225 um of routed wire down to the
+# store ports, whose registers then arrived 104 ps after the mean at SS (run flow-3). The tree loads that lie
+# further than tree_reach um from their driver are cut into parts as the leaves are, and each part of two or
+# more gets a buffer at its centre, so the long wire drives one input.
+set tree_reach 60
+set far_buffers 0
+set register_tree_nets [lsearch -all -inline -glob [lmap net [$block getNets] {$net getName}] *_clk_regs]
+foreach name $register_tree_nets {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set far {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal] || ![string match clkbuf_* [[$term getInst] getName]]} continue
+        lassign [[$term getInst] getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $tree_reach * $units} {
+            lappend far [list $term $x $y]
+        }
+    }
+    foreach part [split_sinks $far [expr {$split_span * $units}]] {
+        if {[llength $part] < 2} continue
+        lassign [part_center $part] x y
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] clkbuf_far_$far_buffers]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set part_net [odb::dbNet_create $block clknet_far_$far_buffers]
+        $part_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $part_net
+        foreach load $part {
+            set term [lindex $load 0]
+            $term disconnect
+            $term connect $part_net
+        }
+        incr far_buffers
+    }
+}
+puts "register tree loads further than $tree_reach um from their driver: $far_buffers buffers added"
 set tree_buffers [expr {[count_instances] - $cells_before_tree}]
 
 write_db $build/6_1_tree.odb
