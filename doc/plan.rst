@@ -451,6 +451,70 @@ drain-order queue. The figures are those of the first estimate.
 The stripes guide placement and are not fences. Stripe heights are derived in
 `Stripe heights`_.
 
+Bank logic
+~~~~~~~~~~
+
+The stripes place the register files, and global placement puts the standard
+cells anywhere in the L. It does not keep a bank's logic in its stripe. The
+entries, comparators and age matrices of all four banks gather in the middle of
+the core, between the load band and the drain copies, whatever the height of
+their macros. The drain read multiplexers and the commit logic fill the east side
+below the notch, next to the drain copies. The middle is where a bank's nets
+meet. Its search registers are fed from the load band in the west, its writes
+come from the store ports in the south, the commit and flush numbers come from
+the north strip, and its drain multiplexer leads east. Timing-driven placement
+puts the entries where these wires are shortest, and the macros need only
+short buses to them. The layout picture shows the result, with the cells
+coloured by unit and the macros labelled by role and bank.
+
+.. image:: img/stq_routed.png
+   :width: 60%
+
+We placed the banks once inside fences (run ``bank-regions-1``) to see what
+keeping them in their stripes would cost. Each bank had one region, from the
+west side of its forwarding copy to the east side of its drain copy, centred on
+the macros and just tall enough for its cells at the placement density. A gate
+belonged to a bank when every register or macro pin that it drives on the
+nearest logic level was that bank's. That put 28,063 cells into the four
+fences, and the logic shared by the banks stayed outside. Run ``bank-base-1``
+is the same placement without fences. Both start from the same scan-inserted
+database, and timing is taken at SS with the functional constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - ``bank-base-1``
+     - ``bank-regions-1``
+   * - wire length after global placement (HPWL)
+     - 374,396 um
+     - 526,892 um
+   * - worst setup slack, placement parasitics
+     - +64.6 ps
+     - +29.5 ps
+   * - global route after legalization, wire length
+     - 578,185 um
+     - 773,022 um
+   * - global route after legalization, usage of M2 to M7
+     - 29.0%
+     - 40.3%
+   * - worst setup slack, global route parasitics
+     - +43.2 ps
+     - -32.5 ps
+   * - bank cells inside their own stripe
+     - 18% to 56%
+     - 100%
+
+Neither run overflows the global route after legalization. Inside the fences
+the banks' cells gathered at the forwarding copies and left the drain copies of
+banks 0 to 2 standing alone, and the shared logic was squeezed into the rows
+between the fences. The worst path of the fenced run ends on that long wire,
+at a drain copy's write data. Wire length rose by 41% and the worst setup slack
+fell by 35 ps, so the block is placed without fences. Note that the global
+placer charges the notch's placement blockage in full to every region, so a
+region on this outline also needs the blockage lifted during global placement.
+
 Macros
 ~~~~~~
 
