@@ -193,10 +193,10 @@ proc swap_to_slvt {margin report} {
 }
 
 # Setup of paths that an ECO leaves alone
-# The worst path to each of the worst register and port endpoints at SS is recorded with its nets before the
-# repair. After the route, the endpoints whose worst path crossed no changed net before and after are timed
-# again, and the largest move is reported. Gate endpoints of the reset bounds are left out, since a repair may
-# remove their cells.
+# The worst path to each of the worst register and port endpoints at SS is recorded with its startpoint and
+# nets before the repair. After the route, the paths from the same startpoint that crossed no changed net before
+# and after are timed again, and the largest move is reported. Gate endpoints of the reset bounds are left out,
+# since a repair may remove their cells.
 proc path_nets {path} {
     set nets {}
     foreach point [get_property $path points] {
@@ -216,7 +216,8 @@ proc record_paths {count} {
             set master [[sta::sta_to_db_inst [$endpoint instance]] getMaster]
             if {![$master isBlock] && ![regexp {^(SDF|DFF|ICG)} [$master getName]]} continue
         }
-        lappend records [list $endpoint [get_full_name $endpoint] [get_property $path slack] [path_nets $path]]
+        lappend records [list $endpoint [get_full_name $endpoint] [get_property $path slack] [path_nets $path] \
+            [get_property $path startpoint]]
     }
     return $records
 }
@@ -230,10 +231,10 @@ proc compare_paths {records changed_nets report} {
     set largest 0.0
     set largest_endpoint ""
     foreach record $records {
-        lassign $record endpoint name slack nets
-        # An endpoint in several path groups has a path in each
-        set path [lindex [find_timing_paths -path_delay max -corner slow -to $endpoint -group_path_count 1 \
-            -sort_by_slack] 0]
+        lassign $record endpoint name slack nets startpoint
+        # The same start and end: an endpoint in several path groups has a path in each
+        set path [lindex [find_timing_paths -path_delay max -corner slow -from $startpoint -to $endpoint \
+            -group_path_count 1 -sort_by_slack] 0]
         if {$path eq ""} continue
         set crossed 0
         foreach net [concat $nets [path_nets $path]] {
