@@ -631,3 +631,111 @@ typical-only view and are estimates.
      - n/a
      - n/a
      - ``release_1_1.rst``
+   * - ``flow-1``
+     - changed flow (``scan_en`` at 0 in the functional view, shift hold stage) from placement to the closure ECO's repair, 8 threads; after global route's repairs
+     - +0.3
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - ``release_1_2.rst``
+   * - ``fn-check1``
+     - function checks with the crossing check bound to the register slice; PASS, 0 changes before an acknowledge
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_2.rst``
+   * - ``bank-base-1``
+     - global placement and global route after legalization without fences, from ``flow-1``'s scan database, 3 threads
+     - +43.2 (GR)
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - ``release_1_2.rst``
+   * - ``bank-regions-1``
+     - the same with each bank's logic in a fence around its macros; not kept
+     - -32.5 (GR)
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - ``release_1_2.rst``
+   * - ``eco-route-1``
+     - incremental ECO route on a copy of the routed design, 20 changed cells; 45 nets rerouted, none untouched
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - ``release_1_2.rst``
+   * - ``rel12-record-1``
+     - ``make signoff`` in a clean clone of ``e6dba3c``; incremental ECO route failed three times, machine shut down in the full reroute, no verdict
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 275 (ECO route)
+     - n/a
+     - ``release_1_2.rst``
+   * - ``flow-2``
+     - closure ECO's route in four rounds; 275 violations that the router no longer worked on; stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 275 (ECO route)
+     - n/a
+     - ``release_1_2.rst``
+   * - ``flow-3``
+     - closure ECO with the full reroute to ``stq``'s sign-off, 14 threads; SIGNOFF FAIL on slew in the scan enable tree and on port register skew; stopped in the late kit ECO
+     - +14.6
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0
+     - 9,586
+     - ``release_1_2.rst``
+   * - ``rebuild-8``
+     - release 1.1 built again from ``152e8b0`` on one thread for cell counts; stopped in detailed routing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_2.rst``
+   * - ``views-7``
+     - views of ``flow-3``'s ``stq``, check with each input against its own worst path; PASS, one bad input a listed miss
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_2.rst``
+   * - ``ci-s12``
+     - ``.ci/run`` in a clean clone of ``cf55399`` with an empty HOME, at low priority beside ``flow-4``; passed in 644 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_2.rst``
+   * - ``flow-4``
+     - ``make signoff`` with ``--record`` in a clean clone of ``cf55399``, 14 threads; SIGNOFF PASS at both levels, clock check fails at FF on one write clock, exit 2
+     - +16.8 (SS, ``stq``); +21.0 (SS, ``stq_eco``)
+     - 0
+     - +10.4 (FF); +8.0 (FF)
+     - 0
+     - 0
+     - 9,605
+     - ``release_1_2.rst``

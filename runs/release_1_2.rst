@@ -1,0 +1,535 @@
+Release 1.2: sign-off's functional view in the flow, and ECO routes
+====================================================================
+
+Release 1.1 was signed off at both levels. Its flow timed the functional mode
+with ``scan_en`` free, while sign-off holds it at 0, and both of its ECOs
+routed every signal net again. Release 1.2 changes both and takes up the review
+findings on the views check, two surviving mutants and the floorplan.
+
+Functional view with ``scan_en`` at 0 (``flow-1``)
+--------------------------------------------------
+
+``flow/sdc/stq_func.sdc`` now holds ``scan_en`` at 0 for every reader, so the
+flow, sign-off and the hand-off SDC read one file. The functional view no
+longer selects the scan inputs, so the shift paths get their hold repair in a
+stage of their own after the functional one (``flow/scripts/shift_hold.tcl``),
+which reads ``stq_shift.sdc`` with its 10 ns clocks and ``scan_en`` at 1. Its
+margin is 15 ps, 5 ps above the functional repairs', because no later stage
+repairs the shift mode. Global route and the final stage now also hash the
+SDC that they read, which they did not before.
+
+The first run of the changed flow, from placement on 8 threads, compared with
+the same stages of release 1.1 rebuilt on 3 threads (``rebuild-7``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage report
+     - ``rebuild-7`` (1.1)
+     - ``flow-1`` (1.2)
+   * - setup at SS after the tree, before repair
+     - -114.5 ps, TNS -8,790.6 ps
+     - -137.6 ps, TNS -1,922.9 ps
+   * - setup at SS after the tree's setup repair
+     - +38.4 ps
+     - +50.1 ps
+   * - functional hold buffers
+     - 3,308
+     - 3,439
+   * - setup at SS after hold repair and legalization
+     - +39.1 ps
+     - +14.5 ps
+   * - shift mode hold at FF before and after its repair
+     - n/a (repaired with the functional paths)
+     - +1.2 ps, +15.1 ps with 40 buffers
+   * - setup at SS after the repairs on global route estimates
+     - +19.0 ps
+     - +0.3 ps
+
+The shift paths came to their own repair with 1.2 ps of hold at FF, because
+the chains are stitched along the tree's leaves. In the functional view the
+scan inputs still carry the flops' setup and hold checks, since the kit's
+scan flops state them without a condition on ``SE``, so the functional hold
+repair still sees the chains. With ``scan_en`` at 0 the functional hold repair
+ate more setup than before. Global route's setup repair brought the worst
+path to its 20 ps margin, and its hold repair then added 177 buffers and left
++0.3 ps, which the closure ECO takes up.
+
+Crossing check in the bench (``fn-check1``)
+-------------------------------------------
+
+The register slice's crossing is correct only if the request fields
+(``cross_write``, ``cross_index``, ``cross_wdata``, ``cross_wstrb``) stay as
+launched until the acknowledge has come back. ``tb/stq_crossing_check.sv`` is
+bound to ``stq_csr`` and checks exactly that at every ``aclk`` edge, and the
+extra bench now runs it with the counter test on seven runs. Sign-off's
+function checks passed with it, and every run saw requests:
+
+.. code-block:: text
+
+   test=backpressure,seed=2.log: crossing check: 50 requests, 0 changed before the acknowledge
+   test=random,seed=1.log: crossing check: 40 requests, 0 changed before the acknowledge
+   test=core_reset.log: crossing check: 36 requests, 0 changed before the acknowledge
+   test=csr_reset.log: crossing check: 26 requests, 0 changed before the acknowledge
+   test=search_count.log: crossing check: 2 requests, 0 changed before the acknowledge
+
+It was seen to fail on two bad inputs built by hand outside the repository.
+With ``cross_wdata`` forced to its inverse two ``aclk`` edges after the third
+launch, on the correct RTL, every run tried failed (``crossing request fields
+changed from 081 to 09f at 395.677 ns``), and an RTL copy that loads all four
+fields at every edge failed in four runs.
+
+It does not kill the mutant ``u_csr.issue`` stuck at 1. With that mutant
+applied by hand to a copy of the RTL, all 12 runs of the design's bench pass
+and the check holds in each, because ``w_data`` cannot change from a launch
+until the slave is idle again (``wready`` stays low while the request is
+out). The mutant therefore moves ``cross_wdata`` only while no request is out.
+Inside sign-off the check does not take part in the mutant score at all: the
+mutants are simulated on a flat design without the RTL's instances, where the
+check prints that it was skipped, and gate simulation does not run the extra
+bench.
+
+The mutant ``u_csr.read_value[18]`` stuck at 0 stays as well. Only a counter
+can read back bit 18, and ``CNT_SEARCH``, the fastest, gains at most three a
+cycle, so a run needs at least 87,382 cycles. A release scores the design's
+own bench alone, whose 12 runs are each repeated on both gate netlists from
+four starts, and a run has no legal way to tell RTL from netlist. So the
+counter run stays an extra bench. It takes 2.2 to 3.5 s on the RTL and 8.5 to
+10.1 s on the synthesized netlist. Chained after ``test=wrap`` in a scratch
+copy of the bench, it brought the score to 30 of 30, for 38 s more over the
+four gate runs of that netlist; that change was not adopted.
+
+Bank logic in fences (``bank-base-1``, ``bank-regions-1``)
+-----------------------------------------------------------
+
+The plan's stripes place the register files, and the layout shows each bank's
+logic in the middle of the core. One attempt kept each bank's logic in a fence
+around its macros: an odb region and group per bank, which this OpenROAD's
+global placer honours. A gate belonged to bank N when every labelled load on
+its nearest logic level was bank N's, which put 7,029, 6,979, 6,971 and 7,084
+cells into banks 0 to 3. Both runs started from ``flow-1``'s scan-inserted
+database and ran global placement side by side on 3 threads each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``bank-base-1``
+     - ``bank-regions-1``
+   * - HPWL after global placement
+     - 374,396 um
+     - 526,892 um (+41%)
+   * - setup at SS, placement parasitics
+     - +64.6 ps
+     - +29.5 ps
+   * - global route after legalization, overflow
+     - 0
+     - 0
+   * - same route, wire length and usage
+     - 578,185 um, 29.0%
+     - 773,022 um, 40.3%
+   * - setup at SS, global route parasitics
+     - +43.2 ps
+     - -32.5 ps
+   * - bank cells inside their own stripe
+     - 18.1, 22.1, 27.8 and 56.4%
+     - 100%
+
+The global placer charged the notch's placement blockage in full to every
+region, so each bank's free area came out negative and placement diverged
+(GPL-0305) until the blockage was lifted during global placement. The worst
+path of the fenced run ends on a long wire to a drain copy's write data. The
+fences are not kept. No stage after global placement was run on the fenced
+design, and ``pin_access`` was not run before its global routes.
+
+ECO routes that keep the unchanged wires (``eco-route-1``)
+----------------------------------------------------------
+
+Both ECOs used to destroy every signal wire and route the whole design again
+from the kept guides. We first read how the installed flow routes after a
+change: its detailed route stage repairs antennas and then calls
+``detailed_route`` again on the routed database, and this OpenROAD's router
+reads every net's wire and guides, keeps the wires that it finds, routes the
+nets without one, and rips up a kept net only where it takes part in a
+violation. ``global_route -start_incremental`` in a session that read a routed
+database takes every net's guides from the database, so no guide file is
+needed. The earlier attempt (``fix-0``) failed for another reason, which we
+found on a copy of ``flow-1``'s routed database: ``extract_parasitics``
+re-encodes every wire and drops the router's patches. After one extraction,
+43,032 of the 66,076 signal nets had other wires than the router wrote, so
+the router saw violations all over the design and rerouted everything.
+
+The ECOs now copy the wires before each extraction and put them back after
+it, remove the wires of the changed nets only, route those incrementally in
+the global router, and run the detailed router on the whole database
+(``flow/scripts/eco_route.tcl``). Should the detailed route stop or leave
+violations, every wire goes and the design is routed again as before, and the
+stage's report says so. ``scripts/eco_wires.tcl`` compares two databases as
+geometry and fails when a net outside the changed ones has a new wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try, on a copy of the routed design
+     - Nets with new wires
+     - Nets connected to changes
+     - Untouched nets with new wires
+   * - stq, 10 buffers added, 4 cells resized, 6 moved, incremental route
+     - 45
+     - 46
+     - 0 (PASS)
+   * - stq, extraction without putting the wires back (bad input)
+     - 43,032
+     - 46
+     - 42,996 (FAIL)
+   * - gcd of the installed flow, full reroute (bad input)
+     - 157
+     - 20
+     - 139 (FAIL)
+   * - gcd, incremental route
+     - 24
+     - 20
+     - 6 (FAIL)
+
+The router's lines for the stq try were ``Number of guides: 671058``, then
+``Number of violations = 254.`` after the first pass and ``= 0.`` after the
+second, in 26 min 42 s on 2 threads, against about 2 h 33 min of processor
+time for a full route. ``drt::check_drc`` found the same 286 markers on the
+result as on the routed database itself. On gcd, five of the six untouched
+nets move even with no change, because four M1 spacing markers appear on
+``clknet_0_clk`` when the routed database is read back, and the sixth was
+ripped up to clear a violation. So the route does not promise that no
+neighbour moves, only that a net outside a violation keeps its wire.
+
+Two other ways were tried and dropped. Do-not-touch flags and FIXED wires do
+not keep a net from the router. Frozen copies of the other nets as special
+wires kept them in place, but the router then checked line ends against the
+copies differently from routed wires: with every other net frozen it did not
+converge (209, 50, 18, 11, 9, then 7 to 13 violations for 20 passes), and
+with only the nets farther than 1 um from the changes frozen it stood at
+3,708 violations after its first pass.
+
+First release run of the changed flow (``rel12-record-1``)
+----------------------------------------------------------
+
+A clean clone of ``e6dba3c`` ran ``make signoff FLOW_THREADS=12
+LATE_ECO_THREADS=6 SIGNOFF_ECO_THREADS=12 SIGNOFF_FLAGS=--record`` from an
+empty build folder. Its routed database equalled ``flow-1``'s. The closure
+ECO's repair added 423 cells, resized 160 and moved 3, which changed the pins
+of 1,157 nets, and 734 of those lost their wires. The incremental detailed
+route then failed three times:
+
+.. code-block:: text
+
+   try 1: violations 1,865 after the first pass, 152 after the second, then
+          DRT-1231 in the third on a kept net: the SE pin of a load ring flop
+          (g_load[1] ... ring[298]$_DFFE_PP_/SE, net scan_enable_0_302)
+   try 2: that net's wire removed as well: 2,031, then 302, then DRT-1231 on
+          the SI pin of a bank tag flop (g_bank[3] ... entry_tag[6]$_DFF_P_/SI,
+          net _009363_)
+   try 3: both removed: 275 violations at every pass for 64 passes
+          (128 Short, 90 Lef58EolKeepOut, 34 Metal Spacing, 7 EOL,
+          7 CutSpacingTable, 5 Cut Short, 4 Recheck)
+
+The shorts of the third try lay between kept nets and the nets of new hold
+buffers. The router rips up a kept wire only where its own search reaches it,
+and it went on repairing the same spots. The stage then fell back to the full
+reroute (22,017 violations after its first pass). The machine was shut down
+during that reroute, so the run gave no verdict and its figures are lost
+with the cache; the lines above were read from its log while it ran.
+
+ECO route in rounds (``flow-2``)
+--------------------------------
+
+The next attempt worked in rounds (``eco_detailed_route`` in
+``flow/scripts/eco_route.tcl``): a round that stops on DRT-1231 or ends with
+violations removes the wires of every net that the router's lines or the
+violation report's sources name, kept or new, and the next round routes them
+from their guides. Rounds but the last stop after 12 passes, and four rounds
+are allowed before the full reroute. The nets so removed are listed beside
+the stage's DRC report, and ``scripts/eco_wires.tcl`` counts them apart from
+the untouched nets.
+
+``flow-2`` ran commit ``32cc20e`` in the working tree's build folder with
+``make route FLOW_THREADS=14`` and then ``make signoff`` on 14 threads. Its
+stages up to the routed database gave the same figures as ``flow-1`` (+0.3 ps
+at SS after global route's repairs). The closure ECO made the same changes as
+in ``rel12-record-1``, and the router's violation counts, pass by pass, were:
+
+.. code-block:: text
+
+   round 1: 1865 152, then DRT-1231 on
+            g_load\[1\].u_port.u_result_queue.ring\[298\]$_DFFE_PP_/SE
+   round 2: 2031 302, then DRT-1231 on
+            g_bank\[3\].u_bank.g_entry\[13\].entry_tag\[6\]$_DFF_P_/SI
+   round 3: 2154 425 397 288 275 275 275 275 275 275 275 275 275
+            (wires removed from the 156 nets named in the report)
+   round 4: 1542 330 298 278, then 275 in each of the other 61 passes
+
+   at the end: 128 Short, 90 Lef58EolKeepOut, 34 Metal Spacing,
+   7 Lef58SpacingEndOfLine, 7 Lef58CutSpacingTable, 5 Cut Short, 4 Recheck
+   (M2 222, M3 41, M4 4, V2 5, V4 7)
+
+Round 4 ended with the same 275 violations, of the same types, as the third
+try of ``rel12-record-1``, although the wires of all 156 nets that they named
+had been removed and routed again. From the fifth pass of a round on, each
+pass took no time, so the router no longer worked on these markers at all.
+Whatever holds them lies outside the wires that we remove: the pin access
+that the router keeps in the database for the instances that did not change
+is one candidate, since each round computed access only for the pins of
+changed cells (3,568 pins), but that was not tested. The rounds took 25
+minutes before the full reroute began, and the first three tries of
+``rel12-record-1`` as long. The incremental route is therefore switched off
+(``::eco_incremental_route`` is 0 in ``flow/scripts/eco_route.tcl``), the ECOs
+route every net again at once as in release 1.1, and the item stays open.
+The run was stopped during that full reroute, since the switch changed the
+stage's script.
+
+Closure ECO to sign-off with the full reroute (``flow-3``)
+-----------------------------------------------------------
+
+``flow-3`` continued ``flow-2``'s build from the closure ECO, with the
+incremental route off (``cb1e6ec``), then ran ``make signoff`` on 14 threads
+with the late kit ECO on 8. The ECOs' reports, at SS unless marked:
+
+.. code-block:: text
+
+   8_eco   added 423, resized 160, moved 3; after repair, global route estimates +70.4 ps
+           after the full reroute, extracted   setup -0.0 ps   hold +9.5 ps at FF   41 slew misses
+   8_fix   after its reroute                   setup -0.2 ps   hold +9.2 ps at FF   51 slew misses
+   8_vt    6 endpoints under 10 ps, 16 cells to SLVT
+           after the swaps                     setup +13.1 ps  hold +5.7 ps at FF
+   late kit ECO, stock layout at the late kit's extraction: setup -16.5 ps
+
+The reroute took back all 70 ps that the repair had gained on global route
+estimates. The late kit's capacitance costs this stock design 29.6 ps of
+setup (+13.1 to -16.5 ps), more than the +13.1 ps that it keeps, so the
+stock design misses the margin that the late kit needs. One try raised the
+Vt step's margin to 40 ps (``863eaf2``): it moved 94 cells to SLVT on 54
+endpoints but reached only +17.6 ps, since the three worst endpoints had no
+cell left to swap, and took hold at FF to -13.0 ps (-47.2 ps in total). It
+was reverted (``62140a4``).
+
+Sign-off of ``stq`` failed on slew and on the port registers' clock skew.
+Every other group passed, slack and mutants included (29 of 30, the same
+survivor):
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 42 pins over; worst scan_enable_2_3_buffer/A 0.9603 ns (at most 0.32)
+         fail slew/func/FF: 50 pins over; worst scan_enable_2_3_buffer/A 0.7769 ns (at most 0.32)
+   FAIL  clocks       13 of 16 items passed
+         fail port_skew/func/SS/clk: 0.10473 ns (at most 0.0588), g_store[1].u_port.count[0]$_SDFF_PP0_/CLK
+              at 0.4138, mean 0.3091; 33 of 1373 port registers over
+   SIGNOFF FAIL stq (not signed off): 26 passed; failed: clocks, electrical
+
+The pins over the limit are the scan enable tree's and the ``scan_en`` port
+itself (0.64 ns). Both modes now hold ``scan_en`` and ``scan_mode``
+constant, so ``buffer_ports`` gave neither port a buffer, and the timer gives
+a constant net no slew, so no ``repair_design`` worked on the tree. The flow
+kept the tree as ``scan_enable.tcl`` builds it, 584 buffers, where release
+1.1's setup repair had rebuilt it into 305. On a copy of the ``8_fix``
+database, ``repair_design`` left 17 of the 51 slew misses with the case
+analysis held and 11 with it lifted, the port and one trunk buffer among
+them. ``a52e847`` therefore buffers both test ports at their pins and runs
+every ``repair_design`` with their case analysis lifted.
+
+The project's clock check fails for the same cause. ``clk`` register skew at SS was
+134.1 ps on the routed database (134.6 ps after ``8_fix``), against the
+plan's 100 ps, and the macros' write clocks left their window. On global
+route estimates it had been 90.9 ps (93.2 ps for release 1.1's database at
+the same stage). The latest registers are the store ports' control
+registers. Their leaf buffers hang on ``clknet_3_0_0_clk_regs``, a BUFx8 in
+the middle of the core that drives 14 loads, copies from the leaf splitting
+among them, over 225 um of routed wire down to the south edge. The leaves'
+inputs see 333 to 343 ps of slew and the registers behind them arrive up to
+440 ps late at SS, against a mean of 309 ps. The Vt step's clock gate swap
+cannot help, since this branch has no gate. Release 1.1's tree came from
+another placement and was not read at this level. ``cf55399`` gives such far
+loads of the register tree a buffer of their own after the leaf splitting.
+
+The run was stopped after ``stq``'s sign-off, during the late kit ECO's
+reroute, so ``stq_eco`` was not signed off and the project's checks did not
+run on this database.
+
+The closure ECO's report of untouched paths read ``341 of 1289 recorded
+endpoints, largest setup move -709.2 ps (u_csr.s_axi_rdata[5]...)``. The
+comparison takes an endpoint's worst path over all path groups after the
+ECO against the one path recorded before, which may belong to another
+group, so that figure is not the move of one path and says nothing about
+the reroute. ``0f6ccce`` records each path's startpoint and times the same
+start and end again. On a copy of ``flow-3``'s ``8_fix`` database, with no
+change in between, all 481 recorded paths moved 0.0 ps.
+
+Release 1.1 against the changed flow (``rebuild-8``, ``flow-3``)
+-----------------------------------------------------------------
+
+``rebuild-8`` is release 1.1 built again from ``152e8b0`` in its own clone on
+one thread, to compare the flows stage by stage. It was stopped in detailed
+routing, so its cells are counted on the global route database, where both
+flows stand before their ECOs. ``scripts/flow_cells.py`` counts the cells by
+kind against the synthesized netlist. Release 1.1's sign-off figures are
+those of ``rebuild-6``. ``flow-3``'s SLVT share comes from
+``make check-slvt`` on its final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (``rebuild-8``, ``rebuild-6``)
+     - 1.2 (``flow-3``)
+   * - clock tree cells, global route
+     - 2,886
+     - 2,923
+   * - hold cells, global route; final
+     - 3,396; not counted
+     - 3,656; 4,067
+   * - repair buffers, global route; final
+     - 3,317; not counted
+     - 3,105; 3,135
+   * - buffers on ``scan_en``
+     - 309 (305 of them the setup repair's)
+     - 584 (the tree as built)
+   * - resized, global route
+     - 41
+     - 50
+   * - Vt swapped, global route; final
+     - 26; not counted
+     - 15; 109
+   * - SLVT share of the standard cells
+     - 11.7%
+     - 11.6%
+   * - power at TT *(estimate)*
+     - 73.6 mW
+     - 73.9 mW
+   * - setup at SS, functional mode
+     - +52.1 ps (worst of both modes)
+     - +14.6 ps
+   * - setup at SS, shift mode
+     - not recorded
+     - +492.2 ps
+   * - hold at FF, functional and shift mode
+     - +6.9 ps (worst of both modes)
+     - +5.7 ps in both
+   * - sign-off
+     - PASS
+     - FAIL (slew, port register skew)
+
+By global route the changed flow had 260 more hold cells, 40 of them from
+the shift mode's own stage. Holding ``scan_en`` at 0 also took away the setup
+repair's rebuilding of the scan enable tree, which is where the slew failure
+came from.
+
+Views check on the inputs' own paths (``views-7``)
+---------------------------------------------------
+
+``make views-stq`` wrote ``flow-3``'s views of ``stq`` on one thread, and the
+views check ran on them with each input compared against its own worst
+setup path, which ``scripts/input_slacks.tcl`` takes from a timing session on
+the same database, SPEF and SDC, one corner a session. It passed:
+
+.. code-block:: text
+
+   views: SS inputs 543 compared, model minus sign-off from +17.8 ps (s_axi_awaddr[5]) to +79.9 ps (st1_req_mask[5])
+   views: TT inputs 543 compared, model minus sign-off from +12.6 ps (s_axi_awaddr[5]) to +54.8 ps (st1_req_mask[5])
+   views: FF inputs 543 compared, model minus sign-off from +10.0 ps (s_axi_awaddr[5]) to +41.2 ps (st1_req_mask[5])
+   check_views PASS
+
+Every model lies above the measured slack, as expected of a model without
+on-chip variation. ``st1_req_addr[3]``'s own worst path has 145.7 ps of
+setup slack at SS, 287.4 at TT and 365.9 at FF, and its model lies 47.9 ps
+above it at SS, among the other inputs. In ``views-6`` the check had
+compared it with the worst path that sign-off records for its endpoint,
+which can start at another port, so the 163.7 ps at ``stq_eco`` said nothing
+about this port's own arc. The fault was in the check. ``stq_eco`` was not
+built in this run, so its views were not read again.
+
+The bad input written for the change made the port's SS setup arc 150 ps
+longer. It was first aimed at the wrong table (the hold arc comes first in
+the model, and the tables are scalars) and stopped with an error. Aimed at
+the setup arc, it moved the port's difference to -102.1 ps, inside the
+tolerance of 117.6 ps, and the check passed. It stays in as a listed miss,
+and a 250 ps shift fails as it should:
+
+.. code-block:: text
+
+   views_pin_moved: failed, as it should: FAIL abstract: port clk shapes ...
+   views_arc_shifted: failed, as it should: FAIL SS: st0_rsp_valid model slack 226.6 ps, sign-off 378.7 ps
+   views_input_arc_far: failed, as it should: FAIL SS: st1_req_addr[3] model slack -56.4 ps, sign-off 145.7 ps
+   views_input_arc_shifted: passed, a listed miss
+
+CI at low priority (``ci-s12``)
+-------------------------------
+
+``.ci/run`` in a clean clone of ``cf55399`` with an empty HOME, started at the
+lowest priority beside ``flow-4``'s 14 threads, passed in 644 s. An earlier
+trial of ``cb1e6ec`` beside ``flow-3`` passed in 1,402 s.
+
+Scan enable and register tree repaired (``flow-4``)
+----------------------------------------------------
+
+``flow-4`` ran ``make signoff FLOW_THREADS=14 LATE_ECO_THREADS=8
+SIGNOFF_ECO_THREADS=14 SIGNOFF_FLAGS=--record`` in a clean clone of
+``cf55399`` with an empty build folder, which holds both fixes of ``flow-3``
+but not the path comparison of ``0f6ccce``. The test ports got their
+buffers, the scan enable tree was built as before (512, 64 and 8 buffers),
+and the clock tree step gave the far loads of the register tree 3 buffers.
+Stage by stage, at SS unless marked:
+
+.. code-block:: text
+
+   global route, after its repairs         setup +24.4 ps   hold +10.0 ps at FF
+   routed, extracted                       setup -15.5 ps   hold +3.3 ps at FF    28 slew misses
+                                           clk register skew 78.8 ps (make check-clock, was 134.1)
+   8_eco   added 306, resized 41, moved 1; after the full reroute
+                                           setup +21.3 ps   hold +10.6 ps at FF   no slew miss
+   8_fix   added 17, resized 1             setup +16.8 ps   hold +10.4 ps at FF   no slew miss
+   8_vt    no endpoint under 10 ps, no swap
+   late kit ECO, stock layout at the late kit's extraction: setup -19.4 ps
+
+Sign-off of ``stq`` passed:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  slack        39 of 39 items passed
+   SIGNOFF PASS stq: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +16.8 ps at SS in the functional mode and +552.1 ps in the shift
+mode, hold +10.4 ps at FF in both, ``clk`` register skew 82.7 ps and port
+register skew 35.6 ps (at most 58.8), power 73.9 mW at TT *(estimate)*, with
+66,338 placed cells and 543,478 um of wire. The lock check had nothing to
+compare, since the clone stood where the locked limits could not be found. The late kit's
+capacitance costs this design 36.2 ps of setup, against the 16.8 ps that it
+keeps, so the margin that the late kit needs is still missing.
+
+The late kit ECO replaced the same 29 banned cells, and its repair and
+reroute ended at -10.9 ps at the late kit's extraction, which its Vt step
+took to +21.0 ps with 41 swaps. Sign-off of ``stq_eco`` passed as well:
+
+.. code-block:: text
+
+   SIGNOFF PASS stq_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+with setup +21.0 ps at SS, hold +8.0 ps at FF, ``clk`` register skew 88.1 ps,
+power 74.4 mW *(estimate)* and 66,454 placed cells. Its change check found no
+banned cell and 221 of 66,338 standard cells changed besides the
+replacements (0.33%).
+
+The project's checks passed but one. Scan shifts through all 16 chains,
+the four-state reset check and the reset proof pass, SLVT is 11.3% (7,504 of
+66,338), and every bad input failed as it should. The clock check failed at
+FF on the register files' write clocks, one of which arrives 6.4 ps ahead of
+its window:
+
+.. code-block:: text
+
+   clk  SS registers  9986 pins: skew 82.7 ps PASS; wclk window 285.3 to 348.7 ps, min 288.6 PASS
+   clk  FF registers  9986 pins: skew 65.2 ps PASS
+   clk  FF wclk         16 pins: min 179.9 max 208.6 mean 196.5, window 186.3 to 227.7 ps FAIL
+
+The closure ECO's write clock step reports its windows at SS only, and the
+miss at FF was not read further. ``make signoff`` therefore ended with exit status 2.
+Its record of both levels' figures is committed in ``runs/signoff.csv``.
