@@ -25,6 +25,12 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 5 -corner fast -digits 1 > $reports/eco_hold_before.txt
 set records [record_paths 1000]
 
+# Fill comes out first, so that new and resized cells find room.
+remove_fillers
+set before [instance_state]
+set pins_before [net_pins]
+global_route -start_incremental
+
 # Register file write clocks
 # The plan holds each write clock within a tenth of the registers' mean arrival. Aimed at the mean on placement
 # estimates, the extracted write clocks arrived from 279.1 ps at SS against a window from 281.9 ps (run
@@ -33,20 +39,40 @@ set records [record_paths 1000]
 # stays within 60 ps at SS (the clock slew limit, which sign-off applies at TT). The reroute below moves the
 # clock wires, hence the 5 ps. Later write clocks give the write data more setup, and the hold repair below
 # mends the rest.
+# Two write clocks of bank 3 stayed 10.4 and 11.4 ps short with the smallest buffer that kept the slew, and one
+# arrived 6.4 ps ahead of its window at FF at sign-off (run flow-4). Such a write clock gets a small buffer ahead
+# of its own, which then starts again from its first size, at most twice.
 set wclk_guard 5
 set wclk_slew_limit 60
+set wclk_delay_cell BUFx2_ASAP7_75t_R
 set wclk_earliest [dict create]
+set wclk_latest [dict create]
 foreach corner {slow fast} {
-    dict set wclk_earliest $corner [expr {0.9 * [mean_clock_arrival clk $corner] + $wclk_guard}]
+    set mean [mean_clock_arrival clk $corner]
+    dict set wclk_earliest $corner [expr {0.9 * $mean + $wclk_guard}]
+    dict set wclk_latest $corner [expr {1.1 * $mean - $wclk_guard}]
 }
-proc wclk_short {pin} {
+proc wclk_arrivals {pin} {
     sta::worst_slack_cmd max
-    set arrivals [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk]
+    return [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk]
+}
+# How far the write clock lies ahead of its window and guard at the worse corner; positive is short
+proc wclk_short {pin} {
+    set arrivals [wclk_arrivals $pin]
     set short -1e9
     dict for {corner earliest} $::wclk_earliest {
         set short [expr {max($short, $earliest - [sta::time_sta_ui [dict get $arrivals $corner]])}]
     }
     return $short
+}
+# How far it lies past the window's late edge and guard at the worse corner; positive is late
+proc wclk_late {pin} {
+    set arrivals [wclk_arrivals $pin]
+    set late -1e9
+    dict for {corner latest} $::wclk_latest {
+        set late [expr {max($late, [sta::time_sta_ui [dict get $arrivals $corner]] - $latest)}]
+    }
+    return $late
 }
 proc buffer_steps {master} {
     if {![regexp {^BUFx8_ASAP7_75t_(SL|L|R)$} $master -> flavour]} {
@@ -55,12 +81,8 @@ proc buffer_steps {master} {
     set steps [lmap next [lrange {SL L R} [expr {[lsearch {SL L R} $flavour] + 1}] end] {string cat BUFx8_ASAP7_75t_ $next}]
     return [concat $steps {BUFx6f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx4_ASAP7_75t_R}]
 }
-set block [ord::get_db_block]
-set wclk_swaps 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $macro_master} continue
-    set buffer [[[[$inst findITerm wclk] getNet] getFirstOutput] getInst]
-    set pin [get_pins [$inst getName]/wclk]
+proc slow_write_clock {buffer pin} {
+    set swaps 0
     foreach master [buffer_steps [[$buffer getMaster] getName]] {
         if {[wclk_short $pin] <= 0} break
         set previous [$buffer getMaster]
@@ -69,27 +91,44 @@ foreach inst [$block getInsts] {
             error "no master $master for [$buffer getName]"
         }
         $buffer swapMaster $slower
-        if {[get_property $pin slew_max] > $wclk_slew_limit} {
+        if {[get_property $pin slew_max] > $::wclk_slew_limit} {
             $buffer swapMaster $previous
             break
         }
-        incr wclk_swaps
+        incr swaps
     }
-    puts $report [format "  %s/wclk: %.1f ps short of its window and guard, slew %.1f ps, %s" [$inst getName] \
-        [wclk_short $pin] [get_property $pin slew_max] [[$buffer getMaster] getName]]
+    return $swaps
 }
-puts $report "write clock buffers moved to a slower Vt or a smaller size: $wclk_swaps"
+set block [ord::get_db_block]
+set wclk_swaps 0
+set wclk_delays 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} continue
+    set buffer [[[[$inst findITerm wclk] getNet] getFirstOutput] getInst]
+    set first [$buffer getMaster]
+    set pin [get_pins [$inst getName]/wclk]
+    incr wclk_swaps [slow_write_clock $buffer $pin]
+    for {set delays 0} {$delays < 2 && [wclk_short $pin] > 0} {incr delays} {
+        $buffer swapMaster $first
+        lassign [$buffer getLocation] x y
+        set micron [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $wclk_delay_cell -load_pins [get_pins [$buffer getName]/A] \
+            -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+            -buffer_name wclk_delay_$wclk_delays -net_name wclk_delay_net_$wclk_delays
+        incr wclk_delays
+        incr wclk_swaps [slow_write_clock $buffer $pin]
+    }
+    puts $report [format "  %s/wclk: %.1f ps short of its window and guard, %.1f ps late, slew %.1f ps, %s, %d buffers ahead" \
+        [$inst getName] [wclk_short $pin] [wclk_late $pin] [get_property $pin slew_max] [[$buffer getMaster] getName] \
+        $delays]
+}
+puts $report "write clock buffers moved to a slower Vt or a smaller size: $wclk_swaps; buffers put ahead: $wclk_delays"
 
 # Repair
 # Setup keeps room for the late kit's capacitance, which cost 41 ps of setup slack at SS on route-2 (run
 # latekit-cost). Hold keeps a few ps for a top level's flat timing and for the reroute below.
 set eco_setup_margin 45
 set eco_hold_margin 12
-# Fill comes out first, so that new and resized cells find room.
-remove_fillers
-set before [instance_state]
-set pins_before [net_pins]
-global_route -start_incremental
 # The whole design is routed again after the repair, and the new wires of a long net come out longer. Nets
 # repaired to the very limit then missed it by up to 8 ps of slew on the scan enable branches (run rebuild-1).
 repair_design_rules -slew_margin 10 -cap_margin 10

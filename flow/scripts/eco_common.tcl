@@ -162,18 +162,28 @@ proc check_footprints {before} {
     }
 }
 
-proc swap_to_slvt {margin report} {
+# Each path under the margin at SS has its combinational cells moved from LVT or RVT to SLVT. A faster cell also
+# shortens the hold paths through it: with a 40 ps margin the swaps broke hold at FF (-13.0 ps, run flow-3), so a
+# cell goes to SLVT only while the worst hold slack through its output is at least hold_guard. The cells are
+# gathered from the paths first and swapped after, since a slack query after a swap updates the timing and frees
+# the paths that find_timing_paths returned (signal 6 in vt-guard-1).
+# After swapMaster, sta::worst_slack and report_worst_slack kept a stale figure (-1288.5 ps at SS, where the
+# paths and a fresh session read +45.2 ps, vt-guard-1), so the timing is brought up to date in full at the end.
+# The guard is the ECOs' hold margin of 12 ps and 10 ps for the swap itself.
+set vt_hold_guard 22
+proc swap_to_slvt {margin hold_guard report} {
     set db [ord::get_db]
     set swaps 0
+    set held 0
     for {set round 1} {$round <= 5} {incr round} {
-        set paths [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
+        set paths [find_timing_paths -path_delay max -corner slow -group_path_count 400 -endpoint_path_count 1 \
             -slack_max $margin]
         if {![llength $paths]} break
-        set round_swaps 0
+        set candidates [dict create]
         foreach path $paths {
             foreach point [get_property $path points] {
                 set pin [get_property $point pin]
-                if {[$pin is_top_level_port]} continue
+                if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
                 set inst [sta::sta_to_db_inst [$pin instance]]
                 if {$inst eq "NULL"} continue
                 set master [$inst getMaster]
@@ -181,15 +191,28 @@ proc swap_to_slvt {margin report} {
                 if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> base]} continue
                 set faster [$db findMaster ${base}SL]
                 if {$faster eq "NULL"} continue
-                $inst swapMaster $faster
-                incr round_swaps
+                dict set candidates [get_full_name $pin] [list $inst $faster]
             }
         }
-        puts $report "round $round: [llength $paths] endpoints under $margin ps, $round_swaps cells to SLVT"
+        set round_swaps 0
+        set round_held 0
+        dict for {name candidate} $candidates {
+            lassign $candidate inst faster
+            if {[get_property [get_pins $name] slack_min] < $hold_guard} {
+                incr round_held
+                continue
+            }
+            $inst swapMaster $faster
+            incr round_swaps
+        }
+        puts $report "round $round: [llength $paths] endpoints under $margin ps, $round_swaps cells to SLVT,\
+            $round_held kept for hold"
         incr swaps $round_swaps
+        incr held $round_held
         if {!$round_swaps} break
     }
-    puts $report "cells moved to SLVT: $swaps"
+    find_timing -full_update
+    puts $report "cells moved to SLVT: $swaps; kept for hold (under $hold_guard ps through the cell): $held"
 }
 
 # Setup of paths that an ECO leaves alone

@@ -13,6 +13,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/layer_rc.tcl
 set_dont_use $dont_use_cells
 
+# The closure ECO's setup margin (flow/scripts/eco.tcl)
+set eco_setup_margin 45
 set report [open $reports/eco_vt_timing.txt w]
 write_timing $report "after the second round, extracted"
 report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/eco_vt_setup_before.txt
@@ -78,8 +80,12 @@ puts $report [format "clk register skew at SS after the gate swaps, late arrival
 # Vt swaps
 # Every full reroute after a repair took 20 to 27 ps of setup back (runs eco-3 and fix-1), and Vt swaps need no
 # routing. repair_timing with only its Vt swap move crashed here (signal 11, run vt-1), so the swaps are scripted.
+# They aim at the closure ECO's setup margin, the room left for the late kit's capacitance: after both reroutes
+# flow-4 kept +16.8 ps at SS against the late kit's cost of 36.2 ps. On flow-4's second round, swaps to 45 ps
+# with the hold guard moved 164 cells and gave +45.2 ps at SS, +4.8 ps at the late kit's extraction and hold
+# unchanged at +10.4 ps at FF (run vt-guard-1).
 set before [footprints]
-swap_to_slvt 10 $report
+swap_to_slvt $eco_setup_margin $vt_hold_guard $report
 check_footprints $before
 write_timing $report "after the Vt swaps, same wires"
 close $report

@@ -15,7 +15,7 @@ report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $repo
 # Vt swaps
 # As in the closure ECO's last round, the cells of every path under 10 ps go to SLVT.
 set before [footprints]
-swap_to_slvt 10 $report
+swap_to_slvt 10 $vt_hold_guard $report
 check_footprints $before
 write_timing $report "after the Vt swaps, same wires"
 report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $reports/late_kit_vt_setup_after.txt
