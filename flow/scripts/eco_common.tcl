@@ -211,7 +211,7 @@ proc swap_to_slvt {margin hold_guard report} {
         incr held $round_held
         if {!$round_swaps} break
     }
-    find_timing -full_update
+    sta::find_timing -full_update
     puts $report "cells moved to SLVT: $swaps; kept for hold (under $hold_guard ps through the cell): $held"
 }
 
