@@ -533,3 +533,101 @@ its window:
 The closure ECO's write clock step reports its windows at SS only, and the
 miss at FF was not read further. ``make signoff`` therefore ended with exit status 2.
 Its record of both levels' figures is committed in ``runs/signoff.csv``.
+
+Write clocks and Vt swaps on ``flow-4``'s database (``wclk-delay-1``, ``vt-guard-1``)
+--------------------------------------------------------------------------------------
+
+Two scratch sessions read ``flow-4``'s databases, on 4 threads beside other
+runs, to try the closure ECO's changes before the next run.
+
+``wclk-delay-1`` ran the closure ECO's write clock step of ``baf04b8`` on
+``flow-4``'s routed and extracted database. The step had left two write clocks
+of bank 3 short of their window and its 5 ps guard (10.4 and 11.4 ps, with a
+BUFx6f, the smallest buffer that kept the macro pin's slew under 60 ps), and
+one of them reached sign-off 6.4 ps ahead of its window at FF. Now a write
+clock that the buffer's sizes cannot bring inside gets a BUFx2 ahead of its
+buffer, which then starts again from its first size, at most twice. The two
+took one and two such buffers, and every write clock then lay inside its
+window and guard at both corners:
+
+.. code-block:: text
+
+   g_bank[3].u_bank.u_fwd_high.u_macro/wclk: -1.2 ps short, -30.0 ps late, slew 43.4 ps, BUFx8_R, 1 buffer ahead
+   g_bank[3].u_bank.u_fwd_low.u_macro/wclk:  -5.5 ps short, -25.7 ps late, slew 32.8 ps, BUFx8_SL, 2 buffers ahead
+   write clock buffers moved to a slower Vt or a smaller size: 13; buffers put ahead: 3
+
+``vt-guard-1`` ran the Vt step on ``flow-4``'s second round (``8_fix``,
++16.8 ps at SS). The step had swapped the cells of paths under 10 ps; with a
+40 ps margin in ``flow-3`` it broke hold at FF (-13.0 ps), since a faster cell
+also shortens the hold paths through it. Now it aims at the closure ECO's
+setup margin of 45 ps and moves a cell to SLVT only while the worst hold slack
+through its output is at least 22 ps (the ECOs' hold margin of 12 ps and 10 ps
+for the swap). Read in a fresh session, the result was:
+
+.. code-block:: text
+
+   round 1: 42 endpoints under 45 ps, 164 cells to SLVT, 1 kept for hold
+   after the Vt swaps, same wires
+     slow: worst setup 45.2 ps   fast: worst hold 10.4 ps   no slew or capacitance miss
+   same database, the late kit's extraction of the stock layout (flow-4's 9_stock.spef)
+     slow: worst setup 4.8 ps    fast: worst hold 8.6 ps
+
+So the late kit's capacitance cost this database 40.4 ps of setup (45.2 to
+4.8), and the stock design kept 45.2 ps, more than the cost. The first version
+stopped with signal 6, since it asked a pin's hold slack between swaps while
+it still held the paths that find_timing_paths had returned; the cells are now
+gathered first and swapped after. Within that session, ``sta::worst_slack``
+and ``report_worst_slack`` went on reading -1288.5 ps at SS after the swaps,
+where the paths and a fresh session read +45.2 ps. With ``sta::find_timing
+-full_update`` after the swaps, the stage's own report reads +45.2 ps too
+(``7330bb4``).
+
+Third incremental route: the neighbours' nets as well (``inc-neighbour-1``)
+----------------------------------------------------------------------------
+
+In ``flow-2`` the router kept 275 violations that no later pass worked on,
+and they came back after the wires of every net that they named had been
+removed. Most were shorts and end-of-line keep-outs on M2 beside new hold
+buffers. A round computed pin access only for the pins of changed cells and
+took every other cell's from the database, so the third attempt freed the
+wires around the changes: with the incremental route switched on, a scratch
+copy of ``baf04b8``'s ``flow/scripts/eco.tcl`` removed, besides the changed
+nets, the wires of every net of an unchanged cell within 1 um of a cell that
+was added, resized or moved, and then ran the rounds of ``eco_detailed_route``.
+It read ``flow-4``'s routed database on 4 threads, beside ``flow-5``.
+
+The repair was the same as ``flow-5``'s (311 added, 43 resized, 1 moved, 736
+changed nets). 14,788 nets of neighbouring cells were added, and 14,552 of
+the 14,865 nets lost their wires. The router's counts, pass by pass:
+
+.. code-block:: text
+
+   round 1: 26184 1549, then DRT-1231 on
+            g_bank\[1\].u_bank.g_entry\[6\].entry_tag\[13\]$_DFF_P_/SI
+   round 2: 27732 3091 2357 1573 1549 1549 1549 1549 1549 1549 1549 1549
+            (wires removed from the 997 nets named in the report)
+   round 3: 8794 1996 1729 1553 1549 1549 1549 1549 1549 1549 1549 1549
+   after the fourth pass of round 2, by layer:
+   Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0     19      0      7      0      9      0
+   EOL                  0     85     12      0      4      0      2      0      1
+   Metal Spacing        6     48    180      0      9      0      2      0      1
+   Recheck              9    135     93      0      9      0      0      0      0
+   Short                0    175     89      0     10      0      2      0      0
+   eolKeepOut           0    561     53      0     19      0      6      0      3
+
+From the fifth pass on each pass took about 6 s and changed nothing, as in
+``flow-2``, and removing the named nets again brought back the same 1,549.
+Freeing twenty times as many nets made the stuck set larger, not smaller, so
+stale wires of the neighbours are not what holds it. The run was stopped in
+its third round. This is the third well-founded attempt that failed (after
+``fix-0``, whose cause was the extraction's re-encoding of the wires, and
+``flow-2``), so the ECOs keep the full reroute and the incremental route stays
+switched off. The scratch script was not kept; the change it made is the one
+described above.
+
+The full reroute costs less on untouched paths than the release 1.0 figures
+suggested: in ``flow-5``'s closure ECO, the 256 recorded endpoints whose paths
+cross no changed net moved by -4.0 ps at most (``s_axi_rdata[7]``), with the
+comparison of ``0f6ccce``. The setup that the reroute takes back lies on the
+repaired paths, between their global route estimates and their extraction.

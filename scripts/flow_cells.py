@@ -14,8 +14,8 @@ def block(path):
 
 
 KINDS = [
-    ("clock tree", r"^(clkbuf|clkload|clkport|delaybuf)"),
-    ("port buffers", r"^(input\d+|output\d+|scan_port_buffer_\d+|input_scan_(en|mode))$"),
+    ("clock tree", r"^(clkbuf|clkload|clkport|delaybuf|wclk_delay_)"),
+    ("port buffers", r"^(input\d+|output\d+|scan_port_buffer_\d+|input_scan_(en|mode)\d*)$"),
     ("scan enable tree", r"^scan_enable_"),
     ("hold cells", r"^hold\d+$"),
     ("repair buffers", r"^(place|wire|load_slew|rebuffer|split|max_cap|max_length|buffer)\d+$"),

@@ -14,6 +14,9 @@
 # its rounds at 275 violations, which the router's passes after the third no longer worked on (each took no
 # time), and removing the wires of all 156 nets that they named brought back the same 275 (runs flow-2 and
 # rel12-record-1). Each such try cost 25 minutes before the full reroute, so the ECOs route every net again.
+# A third try also removed the wires of every net of an unchanged cell within 1 um of a changed one (14,788 nets
+# beside the 736 changed): the router then stood at 1,549 violations from its fifth pass on, and the same 1,549
+# came back after the 997 nets that they named were routed again (run inc-neighbour-1).
 # A session that sets ::eco_incremental_route to 1 after sourcing this file tries the incremental route first.
 set ::eco_incremental_route 0
 
