@@ -76,13 +76,13 @@ between them through its own synchronizers.
 =========  =================  ===============  ==================  ======  =======================
 Clock      Source             ``func``         ``shift``           Pin x   Insertion at SS
 =========  =================  ===============  ==================  ======  =======================
-``clk``    core clock         1,176 ps         10 ns               40.67   318 ps (327 in stq_eco)
+``clk``    core clock         1,176 ps         10 ns               40.67   317 ps (326 in stq_eco)
 ``aclk``   debug fabric       2,352 ps         10 ns               41.58   81 ps
 =========  =================  ===============  ==================  ======  =======================
 
 The setup uncertainty is 35 ps on ``clk`` and 70 ps on ``aclk``, and the hold
 uncertainty 8 ps on both. On-chip variation is a 5% derate on cells and
-wires. The insertion delay (runs ``rebuild-5`` and ``signoff-eco-5``) is the
+wires. The insertion delay (run ``flow-5``, both levels) is the
 mean clock arrival at the block's registers, measured from the pin. The chip
 must balance the registers that talk to ``stq`` to that arrival, because
 every port budget below counts from it.
@@ -156,8 +156,8 @@ between its ports, and the pattern generator must take that from the netlist.
 =========  =====================================  ======  ==============================
 Chains     Ports                                  Clock   Flip-flops
 =========  =====================================  ======  ==============================
-0 to 14    ``scan_in[14:0]``, ``scan_out[14:0]``  clk     665 to 667 flip-flops each
-15         ``scan_in[15]``, ``scan_out[15]``      aclk    85 flip-flops
+0 to 14    ``scan_in[14:0]``, ``scan_out[14:0]``  clk     665 or 666 flip-flops each
+15         ``scan_in[15]``, ``scan_out[15]``      aclk    84 flip-flops
 =========  =====================================  ======  ==============================
 
 Sign-off covers two modes. In ``func`` both ``scan_en`` and ``scan_mode`` are
@@ -202,17 +202,17 @@ Power
 -----
 
 The figures are from the testbench's sustained workload (``test=workload``)
-at TT and 850 MHz, in sign-off of the routed design ``rebuild-5``, and for
-``stq_eco`` in run ``signoff-eco-5`` on ``late-eco-vt-1``. In it three loads
+at TT and 850 MHz, in sign-off of the routed design of run ``flow-5`` at
+both levels. In it three loads
 go to three different banks in every cycle, two stores go to two different
 banks with free entries, and committed stores drain with ``dr_ready`` high.
 
 ===============================  =====================================
 Figure                           Value
 ===============================  =====================================
-power of the block               73.6 mW (74.1 in ``stq_eco``, estimate)
+power of the block               73.9 mW (74.4 in ``stq_eco``, estimate)
 power of the 16 register files   53.6 mW (estimate)
-current on each supply net       105 mA at 0.7 V (estimate)
+current on each supply net       106 mA at 0.7 V (estimate)
 ===============================  =====================================
 
 
@@ -230,27 +230,28 @@ off as a level of its own, ``stq_eco``, against the same limits as the stock
 block, with at most 6% of its standard cells added, removed, resized or moved
 besides the swaps of banned cells.
 
-On release 1.1's stock design (run ``rebuild-5``) the late kit's capacitance
-alone costs 43.9 ps of setup slack at SS, with ``scan_en`` at 0 as sign-off
-holds it (run ``latekit-cost-1``). The stock design has 52.1 ps, so it would
+On release 1.2's stock design (run ``flow-5``) the late kit's capacitance
+alone costs 37.7 ps of setup slack at SS, with ``scan_en`` at 0 as sign-off
+holds it: the stock layout reads +46.0 ps with its own extraction and +8.3 ps
+with the late kit's. The stock design keeps more setup than that, so it would
 still close, and the ECO repairs setup anyway. The ECO replaced 29 banned
-instances, and with its closing Vt swaps changed 228 more of 65,278 standard
-cells (0.35%, none moved). ``stq_eco`` has setup +32.0 ps at SS and hold
-+10.8 ps at FF with the late kit's extraction (run ``signoff-eco-5``). Its
-ports, pins, outline, clock tree and unchanged cells are those of the stock
-block. The mean clock arrival at its port registers at SS is 327 ps against
-318 ps, and they lie within 43.7 ps of it against 40.3 ps, because the late
-kit's capacitance slows the clock wires. The port budgets count from that mean
-arrival, so the chip balances to 327 ps when it takes ``stq_eco``. Its power
-is 74.1 mW against 73.6 mW *(estimates)*.
+instances and changed 128 more of 66,345 standard cells (0.19%, none moved).
+``stq_eco`` has setup +23.0 ps at SS and hold +11.0 ps at FF with the late
+kit's extraction. Its ports, pins, outline, clock tree and unchanged cells are
+those of the stock block. The mean clock arrival at its port registers at SS
+is 326 ps against 317 ps, and they lie within 36.2 ps of it against 33.7 ps,
+because the late kit's capacitance slows the clock wires. The port budgets
+count from that mean arrival, so the chip balances to 326 ps when it takes
+``stq_eco``. Its power is 74.4 mW against 73.9 mW *(estimates)*. Release 1.1's
+figures are in the release 1.1 record (``rebuild-5``, ``signoff-eco-5``).
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of both levels, ``stq`` and ``stq_eco``, into
-folders of their own. The cell is named ``stq`` in both. Release 1.1's views
-were written from run ``rebuild-6`` and passed ``make check-views`` (run
-``views-6``).
+folders of their own. The cell is named ``stq`` in both. Release 1.2's views
+were written from run ``flow-5`` and passed ``make check-views`` (run
+``views-8``).
 
 ========================  ===================================================
 View                      Content
@@ -276,8 +277,9 @@ derates and the clock uncertainty, which the chip must apply itself.
 ``make check-views`` compares the abstract's pins (direction, layer and
 rectangle) and obstructions with the database, and each port's slack implied
 by the Liberty model at each corner with the slack sign-off gives the same
-port in ``func``. Sign-off records only the worst path of each endpoint, so
-inputs are compared only where such a path starts from them. The check does
+port in ``func``; an input is compared with its own worst path, which a
+timing session of the project's finds on the views' parasitics, since
+sign-off records only the worst path of each endpoint. The check does
 not compare hold, the ``shift`` mode, the reset ports (under a maximum delay
 exception), or the content of the GDS and SPEF beyond their presence. Its
 tolerance is 10% of the clock period, since the models carry neither

@@ -739,3 +739,57 @@ typical-only view and are estimates.
      - 0
      - 9,605
      - ``release_1_2.rst``
+   * - ``wclk-delay-1``
+     - closure ECO's write clock step on ``flow-4``'s routed design; a BUFx2 ahead of two bank 3 write clocks, all 16 inside their windows
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_2.rst``
+   * - ``vt-guard-1``
+     - Vt step to 45 ps with the hold guard on ``flow-4``'s second round; 164 cells to SLVT
+     - +45.2 (SS); +4.8 (SS, late kit extraction)
+     - 0
+     - +10.4 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_2.rst``
+   * - ``inc-neighbour-1``
+     - incremental closure ECO route with the nets of cells within 1 um of a change freed too; 1,549 violations that the router no longer worked on; stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,549 (ECO route)
+     - n/a
+     - ``release_1_2.rst``
+   * - ``flow-5``
+     - ``make signoff`` with ``--record`` in a clean clone of ``baf04b8`` on ``flow-4``'s routed design, 14 threads; SIGNOFF PASS at both levels, every project check passed
+     - +46.0 (SS, ``stq``); +23.0 (SS, ``stq_eco``)
+     - 0
+     - +9.4 (FF); +11.0 (FF)
+     - 0
+     - 0
+     - 9,606
+     - ``release_1_2.rst``
+   * - ``views-8``
+     - views of both levels from ``flow-5`` and their check; PASS at both, bad inputs as before (one listed miss)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_2.rst``
+   * - ``ci-s13``
+     - ``.ci/run`` in a clean clone of ``009fe60`` with an empty HOME, lowest priority beside ``rel12-release-1``; passed in 747 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_2.rst``

@@ -362,16 +362,19 @@ the reroute. ``0f6ccce`` records each path's startpoint and times the same
 start and end again. On a copy of ``flow-3``'s ``8_fix`` database, with no
 change in between, all 481 recorded paths moved 0.0 ps.
 
-Release 1.1 against the changed flow (``rebuild-8``, ``flow-3``)
------------------------------------------------------------------
+Release 1.1 against the changed flow (``rebuild-8``, ``flow-3``, ``flow-5``)
+-----------------------------------------------------------------------------
 
 ``rebuild-8`` is release 1.1 built again from ``152e8b0`` in its own clone on
 one thread, to compare the flows stage by stage. It was stopped in detailed
 routing, so its cells are counted on the global route database, where both
 flows stand before their ECOs. ``scripts/flow_cells.py`` counts the cells by
 kind against the synthesized netlist. Release 1.1's sign-off figures are
-those of ``rebuild-6``. ``flow-3``'s SLVT share comes from
-``make check-slvt`` on its final database.
+those of ``rebuild-6``. ``flow-3``'s and ``flow-5``'s SLVT shares come
+from ``make check-slvt`` on their final databases. ``flow-5`` reused
+``flow-4``'s stages up to the routed database, so its global route counts are
+``flow-4``'s. Release 1.1 was not rebuilt to its final database, so its cells
+after the ECOs are not counted.
 
 .. list-table::
    :header-rows: 1
@@ -379,47 +382,68 @@ those of ``rebuild-6``. ``flow-3``'s SLVT share comes from
    * - Figure
      - 1.1 (``rebuild-8``, ``rebuild-6``)
      - 1.2 (``flow-3``)
+     - 1.2 (``flow-5``)
    * - clock tree cells, global route
      - 2,886
      - 2,923
+     - 2,935 (2,938 final, 3 of them the write clocks' buffers)
    * - hold cells, global route; final
      - 3,396; not counted
      - 3,656; 4,067
+     - 4,001; 4,303
    * - repair buffers, global route; final
      - 3,317; not counted
      - 3,105; 3,135
+     - 3,124; 3,149
    * - buffers on ``scan_en``
      - 309 (305 of them the setup repair's)
      - 584 (the tree as built)
+     - 587 (the tree as built, and the port's buffer)
    * - resized, global route
      - 41
      - 50
+     - 40 (41 final)
    * - Vt swapped, global route; final
      - 26; not counted
      - 15; 109
+     - 8; 41
    * - SLVT share of the standard cells
      - 11.7%
      - 11.6%
+     - 11.4%
    * - power at TT *(estimate)*
      - 73.6 mW
+     - 73.9 mW
      - 73.9 mW
    * - setup at SS, functional mode
      - +52.1 ps (worst of both modes)
      - +14.6 ps
+     - +46.0 ps
    * - setup at SS, shift mode
      - not recorded
      - +492.2 ps
+     - +548.4 ps
    * - hold at FF, functional and shift mode
      - +6.9 ps (worst of both modes)
      - +5.7 ps in both
+     - +9.4 ps in both
    * - sign-off
      - PASS
      - FAIL (slew, port register skew)
+     - PASS
 
 By global route the changed flow had 260 more hold cells, 40 of them from
 the shift mode's own stage. Holding ``scan_en`` at 0 also took away the setup
 repair's rebuilding of the scan enable tree, which is where the slew failure
 came from.
+
+With the scan enable and register tree repairs of ``flow-4`` and the write
+clock and Vt steps of ``flow-5``, release 1.2 has 605 more hold cells than
+1.1 at global route (4,001 against 3,396), 278 more buffers on ``scan_en``,
+the tree that the placement stage builds where 1.1's setup repair built its
+own, 193 fewer repair buffers, and 0.3 points less SLVT. Power at TT is
+0.3 mW higher, setup at SS 6.1 ps lower and hold at FF 2.5 ps better than
+1.1's.
 
 Views check on the inputs' own paths (``views-7``)
 ---------------------------------------------------
@@ -631,3 +655,106 @@ suggested: in ``flow-5``'s closure ECO, the 256 recorded endpoints whose paths
 cross no changed net moved by -4.0 ps at most (``s_axi_rdata[7]``), with the
 comparison of ``0f6ccce``. The setup that the reroute takes back lies on the
 repaired paths, between their global route estimates and their extraction.
+
+Write clocks and Vt step in the flow (``flow-5``)
+-------------------------------------------------
+
+``flow-5`` ran ``make signoff FLOW_THREADS=14 LATE_ECO_THREADS=8
+SIGNOFF_ECO_THREADS=14 SIGNOFF_FLAGS=--record`` in a clean clone of
+``baf04b8`` inside the project's folder, on a copy of ``flow-4``'s flow build
+folder: every stage up to the routed database had the same inputs and was not
+run again. The Vt step's fix (``7330bb4``) was pulled into the clone while the
+closure ECO ran, so that its second round and its Vt step ran with it. The
+closure ECO itself had run on 14 threads with the files before that fix, which
+changes only the Vt step. When the late kit's part of ``make signoff`` then
+found the ECO's inputs changed, it started the closure ECO again on 8 threads;
+that was stopped, make removed the unfinished ``8_eco.odb``, and the rest of
+``make signoff`` (both sign-off runs, ``make checks``,
+``make check-cases-scripts``, ``make check-eco``) ran by hand, in the order
+that the target runs them, with ``make -o`` holding the closure ECO's files.
+``stq``'s figures therefore come from the 14-thread databases throughout.
+The closure ECO's own report was overwritten by the stopped run; its lines
+below were read while the run went on. At SS unless marked:
+
+.. code-block:: text
+
+   8_eco   write clocks: 13 buffers slower or smaller, 3 BUFx2 put ahead
+           added 311, resized 43, moved 1; 736 nets changed; after the full reroute
+                                           setup +31.2 ps   hold +9.6 ps at FF    no slew miss
+           untouched paths: 256 of 1289 recorded endpoints, largest setup move -4.0 ps (s_axi_rdata[7])
+   8_fix   added 19, resized 1             setup +38.5 ps   hold +9.4 ps at FF    no slew miss
+   8_vt    7 endpoints under 45 ps, 41 cells to SLVT, 1 kept for hold
+                                           setup +46.1 ps   hold +9.4 ps at FF
+   late kit ECO, stock layout at the late kit's extraction: setup +8.3 ps
+           29 banned cells replaced; after its repair and full reroute +23.0 ps, no Vt swap needed
+
+Sign-off:
+
+.. code-block:: text
+
+   SIGNOFF PASS stq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS stq_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``stq``: setup +46.0 ps at SS in the functional mode and +548.4 ps in the
+shift mode, hold +9.4 ps at FF in both, ``clk`` register skew 80.6 ps, port
+register skew 33.7 ps, clock pin slew 38.5 ps, power 73.9 mW at TT *(estimate)*,
+IR drop 2.15% *(estimate)*, 66,345 placed cells and 543,544 um of wire. The
+late kit's capacitance costs this design 37.7 ps of setup (+46.0 to +8.3 ps),
+so the stock design keeps more setup than the late kit costs it, which
+``flow-4`` did not (16.8 against 36.2 ps).
+
+``stq_eco``: setup +23.0 ps at SS and hold +11.0 ps at FF at the late kit's
+extraction, ``clk`` register skew 87.9 ps, port register skew 36.2 ps, power
+74.4 mW *(estimate)*, 66,451 placed cells; 128 of 66,345 standard cells
+changed besides the replacements (0.19%, ``make check-eco``), 0.28% with them
+(sign-off's figure).
+
+The project's checks all passed with their bad inputs, the clock check now
+at both corners:
+
+.. code-block:: text
+
+   clk  SS registers  9986 pins: min  280.3 max  360.9 mean  316.7 skew   80.6 ps PASS
+   clk  SS wclk         16 pins: min  295.0 max  321.9 mean  307.6, window  285.0 to  348.4 ps PASS
+   clk  FF registers  9986 pins: min  183.7 max  247.4 mean  206.7 skew   63.7 ps PASS
+   clk  FF wclk         16 pins: min  192.8 max  208.4 mean  198.4, window  186.0 to  227.4 ps PASS
+   SLVT PASS: 7546 of 66345 standard cells, 11.4% (limit 35%)
+   SCAN PASS: 16 chains
+   RESET PASS (RTL and netlist), RESET PROOF PASS
+   signoff: stq "verdict": "PASS", stq_eco "verdict": "PASS"
+   exit 0
+
+Both sign-off runs wrote their figures to ``runs/signoff.csv`` (``009fe60``).
+
+Views of both levels from ``flow-5`` (``views-8``)
+--------------------------------------------------
+
+``make views check-views check-views-cases`` ran in ``flow-5``'s clone (4
+threads, at low priority beside ``rel12-release-1``), with ``make -o`` holding
+the closure ECO's files as in ``flow-5``'s sign-off. Each corner's timing model
+was written in a session of its own. Both levels passed, and the views of
+``stq_eco`` were read again for the first time in release 1.2:
+
+.. code-block:: text
+
+   stq      SS inputs 543 compared, model minus sign-off from +18.0 ps (s_axi_awaddr[5]) to +67.7 ps (st0_req_addr[26])
+            SS outputs 447 compared, from -13.3 ps (scan_out[0]) to +17.2 ps (st0_rsp_seq[3])
+   stq_eco  SS inputs 543 compared, model minus sign-off from +18.2 ps (s_axi_awaddr[5]) to +70.9 ps (st0_req_addr[26])
+            SS outputs 447 compared, from -12.9 ps (scan_out[0]) to +21.1 ps (st0_rsp_seq[3])
+            TT inputs from +13.1 to +49.8 ps, FF inputs from +10.4 to +38.1 ps
+   check_views PASS (both levels)
+   views_pin_moved: failed, as it should
+   views_arc_shifted: failed, as it should: FAIL SS: st0_rsp_valid model slack 359.6 ps, sign-off 503.7 ps
+   views_input_arc_far: failed, as it should: FAIL SS: st1_req_addr[3] model slack -96.0 ps, sign-off 100.7 ps
+   views_input_arc_shifted: passed, a listed miss (st1_req_addr[3] at -96.7 ps, inside the tolerance)
+
+At ``stq_eco``, ``st1_req_addr[3]``, which ``views-6`` read 163.7 ps below
+sign-off's endpoint path at TT, lies with the other inputs against its own
+worst path (87.9 ps of setup slack at SS in the project's timing session). The
+150 ps bad input stays a listed miss of the 10% tolerance.
+
+CI beside the release run (``ci-s13``)
+--------------------------------------
+
+``.ci/run`` in a clean clone of ``009fe60`` with an empty HOME, started at the
+lowest priority beside ``rel12-release-1``'s 14 threads, passed in 747 s.
