@@ -793,3 +793,12 @@ typical-only view and are estimates.
      - n/a
      - n/a
      - ``release_1_2.rst``
+   * - ``rel12-release-1``
+     - ``make signoff`` with ``--release`` in a clean clone of ``009fe60``, empty build folder, 14 threads; SIGNOFF PASS at both levels, every project check passed, exit 0, 2 h 20 min
+     - +46.0 (SS, ``stq``); +23.0 (SS, ``stq_eco``)
+     - 0
+     - +9.4 (FF); +11.0 (FF)
+     - 0
+     - 0
+     - 9,606
+     - ``release_1_2.rst``

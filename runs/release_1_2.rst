@@ -758,3 +758,49 @@ CI beside the release run (``ci-s13``)
 
 ``.ci/run`` in a clean clone of ``009fe60`` with an empty HOME, started at the
 lowest priority beside ``rel12-release-1``'s 14 threads, passed in 747 s.
+
+Release run (``rel12-release-1``)
+---------------------------------
+
+``rel12-release-1`` ran ``make signoff FLOW_THREADS=14 LATE_ECO_THREADS=8
+SIGNOFF_ECO_THREADS=14 SIGNOFF_FLAGS=--release`` as one command in a clean
+clone of ``009fe60`` inside the project's folder, with an empty build folder,
+in 2 h 20 min (8,415 s). Every stage gave the figures of ``flow-4`` up to the routed
+database and of ``flow-5`` after it, to the digit, for example:
+
+.. code-block:: text
+
+   global route, after its repairs  setup +24.4 ps   hold +10.0 ps at FF
+   8_eco   after the full reroute   setup +31.2 ps   hold +9.6 ps at FF
+           untouched paths: 256 of 1289 recorded endpoints, largest setup move -4.0 ps (s_axi_rdata[7])
+   8_fix                            setup +38.5 ps   hold +9.4 ps at FF
+   8_vt    41 cells to SLVT, 1 kept for hold
+                                    setup +46.1 ps   hold +9.4 ps at FF
+
+Sign-off under ``--release``:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS stq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS stq_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The figures of both levels equal ``flow-5``'s in every digit but the RTL
+simulation time and the mutant score, which a release counts on the design's
+own bench alone (96.7%, 29 of 30, against 100% with the extra benches).
+
+The project's checks:
+
+.. code-block:: text
+
+   clk  SS registers  9986 pins: min  280.3 max  360.9 mean  316.7 skew   80.6 ps PASS
+   clk  SS wclk         16 pins: min  295.0 max  321.9 mean  307.6, window  285.0 to  348.4 ps PASS
+   clk  FF registers  9986 pins: min  183.7 max  247.4 mean  206.7 skew   63.7 ps PASS
+   clk  FF wclk         16 pins: min  192.8 max  208.4 mean  198.4, window  186.0 to  227.4 ps PASS
+   SLVT PASS: 7546 of 66345 standard cells, 11.4% (limit 35%)
+   SCAN PASS: 16 chains
+   RESET PASS: 17 control outputs known for 32 cycles after reset (RTL and netlist)
+   RESET PROOF PASS
+   eco_changes: banned 0, changed 128 of 66345 standard cells (0.19%), limit 6.00%: PASS
+   every bad input failed as it should
+   make signoff exit 0 after 8415 s

@@ -4,53 +4,51 @@
 
 ![Routed stq](doc/img/stq_routed.png)
 
-The picture is the floorplan of the routed stock design from run `rebuild-6` (release 1.1), drawn by `make picture`. The 16 macros are outlined and labelled with their role and bank, the standard cells are coloured by unit, and the hatched corner at the top right is the notch. The supply mesh and the routing are left out. Flat synthesis leaves most gates without a hierarchical name, so a gate takes the colour of the unit whose registers or macro pins it drives.
+The picture is the floorplan of the routed stock design from run `flow-5` (release 1.2), drawn by `make picture`. The 16 macros are outlined and labelled with their role and bank, the standard cells are coloured by unit, and the hatched corner at the top right is the notch. The supply mesh and the routing are left out. Flat synthesis leaves most gates without a hierarchical name, so a gate takes the colour of the unit whose registers or macro pins it drives.
 
-**Release 1.2** is not signed off yet, and release 1.1 below stays the signed-off release. The flow now times the functional mode with `scan_en` held at 0 in the one functional SDC that sign-off and the hand-off also read, and repairs the shift mode's hold in a stage of its own. The ECOs keep the router's own wires through each extraction, and still route every net again, since an incremental route did not converge on the closure ECO. Its first run to sign-off (`flow-3`, `runs/release_1_2.rst`) failed on two faults that the changed constraints uncovered, slew in the scan enable tree, which no repair saw any longer, and a late branch of the register tree at the store ports (104.7 ps of port register skew at SS, at most 58.8), and the stock design kept 13.1 ps of setup against the late kit's cost of 29.6 ps. With both fixed (`cf55399`), one `make signoff` from an empty build folder (`flow-4`) gave SIGNOFF PASS at `stq` (setup +16.8 ps at SS, hold +10.4 ps at FF, `clk` register skew 82.7 ps) and at `stq_eco` (+21.0 ps and +8.0 ps at the late kit, 0.33% of cells changed), but it was not a release run, the project's clock check failed at FF on one register file write clock 6.4 ps ahead of its window, and the stock design still keeps less setup than the late kit costs it (16.8 against 36.2 ps). Its figures are the record in `runs/signoff.csv`.
+**Release 1.2** is commit `009fe60`. `make signoff FLOW_THREADS=14 LATE_ECO_THREADS=8 SIGNOFF_ECO_THREADS=14 SIGNOFF_FLAGS=--release`, run as one command in a clean clone of it with an empty build folder (run `rel12-release-1`, 2 h 20 min on this 15-core machine), gave SIGNOFF PASS on `stq` and on `stq_eco` under `signoff run --release`, passed every one of the project's own checks with their bad inputs, and ended with exit status 0. Since 1.1, the flow times the functional mode with `scan_en` held at 0 in the one functional SDC that sign-off and the hand-off also read, and repairs the shift mode's hold in a stage of its own (`flow-1`). That uncovered two faults that no repair saw any longer, slew in the scan enable tree and a late branch of the register tree at the store ports, which the placement and clock tree stages now mend (`flow-3`, `flow-4`). The closure ECO puts a small buffer ahead of a register file write clock that its buffer's sizes cannot bring into its window (one arrived 6.4 ps early at FF in `flow-4`), and its last step swaps to SLVT up to the ECO's 45 ps setup margin while the hold slack through each cell allows it, so that the stock design keeps +46.0 ps of setup at SS against the late kit's cost of 37.7 ps (`vt-guard-1`, `flow-5`). The ECOs keep the router's own wires through each extraction but still route every net again: three attempts at an incremental route failed (`fix-0`, `flow-2`, `inc-neighbour-1`). The views check compares each input with its own worst path. Its figures equal those recorded from `flow-5` to every digit that sign-off prints, but the RTL simulation time and the mutant score, which a release counts on the design's own bench alone (29 of 30), and the commits after `009fe60` change only records and documents (`runs/release_1_2.rst`).
 
-**Release 1.1** is commit `152e8b0`. `make signoff FLOW_THREADS=14 LATE_ECO_THREADS=9 SIGNOFF_ECO_THREADS=14 SIGNOFF_FLAGS=--release`, run as one command in a clean clone of it with an empty build folder (run `rebuild-6`, 1 h 46 min on this 15-core machine), gave SIGNOFF PASS on `stq` and on `stq_eco` under `signoff run --release`, passed every one of the project's own checks with their bad inputs, and ended with exit status 0. Since 1.0, synthesis keeps `u_csr.state` in its binary encoding, so that the four-state reset check passes on the netlist (store queue design plan, section RTL freeze), and the block was rebuilt from synthesis. A full reroute had moved nets that were repaired to a 10% slew margin over the limit, so the closure ECO's second round and the late kit ECO now repair slew with a 20% margin. The late kit ECO's setup repair stopped short on `scan_en` paths that sign-off holds constant, so it now ends, like the closure ECO, with Vt swaps timed as sign-off times them. The closure ECO's Vt step also moves the clock gates of the latest branches to SLVT, which brings `clk` register skew at SS under the plan's 100 ps. The figures equal those recorded from the earlier runs `rebuild-5` and `signoff-eco-5` (8 threads) to every digit that sign-off prints, and the commits after `152e8b0` change only records and documents (`runs/release_1_1.rst`).
+**Release 1.1** is commit `152e8b0`, the release before 1.2, and stays buildable from it. `make signoff FLOW_THREADS=14 LATE_ECO_THREADS=9 SIGNOFF_ECO_THREADS=14 SIGNOFF_FLAGS=--release`, run as one command in a clean clone of it with an empty build folder (run `rebuild-6`, 1 h 46 min on this 15-core machine), gave SIGNOFF PASS on `stq` and on `stq_eco` under `signoff run --release`, passed every one of the project's own checks with their bad inputs, and ended with exit status 0. Since 1.0, synthesis keeps `u_csr.state` in its binary encoding, so that the four-state reset check passes on the netlist (store queue design plan, section RTL freeze), and the block was rebuilt from synthesis. A full reroute had moved nets that were repaired to a 10% slew margin over the limit, so the closure ECO's second round and the late kit ECO now repair slew with a 20% margin. The late kit ECO's setup repair stopped short on `scan_en` paths that sign-off holds constant, so it now ends, like the closure ECO, with Vt swaps timed as sign-off times them. The closure ECO's Vt step also moves the clock gates of the latest branches to SLVT, which brings `clk` register skew at SS under the plan's 100 ps. The figures equal those recorded from the earlier runs `rebuild-5` and `signoff-eco-5` (8 threads) to every digit that sign-off prints, and the commits after `152e8b0` change only records and documents (`runs/release_1_1.rst`).
 
 **Release 1.0** is commit `7cb8dc7`. `signoff run --release` gave SIGNOFF PASS on `stq` (run `release-stq-1`) and on `stq_eco` (run `release-eco-1`). It is rebuilt by `make signoff` in a clean clone of `5ace376`, which differs from `7cb8dc7` only in records and in the message that one bad input of the four-state reset check is expected to print. That run (`rebuild-3`) gave the recorded figures and SIGNOFF PASS at both levels in 5 h 34 min, and failed only on the four-state reset check, which release 1.1 removes at its cause (`runs/release.rst`).
 
 ## Targets and results
 
-Both levels are held to the same locked limits. `stq` is the stock design, and `stq_eco` is the same design carried through the late kit's ECO. The figures are release 1.1's, from `rebuild-6`; they equal those of `rebuild-5` (`stq`) and `signoff-eco-5` (`stq_eco`), which were the committed record at `152e8b0`; since then `runs/signoff.csv` holds `flow-4`'s figures. Release 1.0's are in `runs/release.rst`.
+Both levels are held to the same locked limits. `stq` is the stock design, and `stq_eco` is the same design carried through the late kit's ECO. The figures are release 1.2's, from `rel12-release-1`; they equal those of `flow-5`, the committed record in `runs/signoff.csv`. Release 1.1's are in `runs/release_1_1.rst` and release 1.0's in `runs/release.rst`.
 
 | Target (the specification's) | `stq` | `stq_eco` |
 |---|---|---|
-| Core clock 850 MHz (1,176 ps) at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | setup WNS +52.1 ps at SS, extracted (`u_commit.flush_seq[0]` into an entry tag flop) | setup WNS +32.0 ps at SS (`u_commit.flush_seq[0]` into an entry clock gate's enable), late kit extraction |
-| Hold at SS and FF, 8 ps uncertainty, both modes | met, +6.9 ps worst at FF | met, +10.8 ps worst at FF |
+| Core clock 850 MHz (1,176 ps) at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | setup WNS +46.0 ps at SS, extracted (input `st0_req_valid` into a store port's clock gate enable) | setup WNS +23.0 ps at SS (`u_commit.flush_seq[4]` into a bank 3 register file), late kit extraction |
+| Hold at SS and FF, 8 ps uncertainty, both modes | met, +9.4 ps worst at FF | met, +11.0 ps worst at FF |
 | AXI4-Lite clock 425 MHz, asynchronous | met; 245 crossings in listed schemes | met; 245 crossings in listed schemes |
-| Port budgets from the mean clock arrival | met; port registers within 40.3 ps of the mean at SS (at most 58.8) | met; 43.7 ps at SS (at most 58.8) |
-| Entries per bank 16 to 32, cells near 51,000 | 16 entries, 58,417 cells after synthesis, 65,278 placed after the closure ECO (cells by unit in the plan, from release 1.0's `unit-cells`) | same netlist, 65,468 placed after the late kit ECO |
+| Port budgets from the mean clock arrival | met; port registers within 33.7 ps of the mean at SS (at most 58.8) | met; 36.2 ps at SS (at most 58.8) |
+| Entries per bank 16 to 32, cells near 51,000 | 16 entries, 58,417 cells after synthesis, 66,345 placed after the closure ECO (cells by unit in the plan, from release 1.0's `unit-cells`) | same netlist, 66,451 placed after the late kit ECO |
 | Three searches, two store writes, one drain per cycle | 3000, 2000, 1000 per 1,000 cycles (bench `test=workload`) | same RTL, same figures |
 | Load search to registered result at most 6 cycles | 6 cycles (bench `test=workload`) | same RTL, 6 cycles |
-| SLVT at most 35% of instances | 11.7% of the routed standard cells (`make checks`) | 11.8% of the routed standard cells (`make checks`) |
+| SLVT at most 35% of instances | 11.4% of the routed standard cells (`make checks`) | 11.5% of the routed standard cells (`make checks` on its database, `flow-5`) |
 | Outline fixed at RTL freeze, at most 23,963 um2 | 138.672 x 172.800 um, notch 46.2 x 69.1 um | frozen, 0 changes |
 | Pins: loads west on M4, stores and drain south on M5, the rest north on M5; signals on M1 to M7 | held by `scripts/check_floorplan.tcl` on the placed design | frozen, 0 changes to ports, pins and pin order |
-| Full scan, 16 chains (15 on clk, 1 on aclk) | 10,066 scan flops; every chain shifts (665 or 666 flops, 84 on aclk) (`make checks`) | every chain shifts (665 or 666 flops, 84 on aclk) (`make checks`) |
+| Full scan, 16 chains (15 on clk, 1 on aclk) | 10,066 scan flops; every chain shifts (665 or 666 flops, 84 on aclk) (`make checks`) | every chain shifts (665 or 666 flops, 84 on aclk) (`make checks` on its database, `flow-5`) |
 | Static IR drop 3% per rail, 1.2 mW per macro, fed over the M9 straps | 2.15% worst rail (15.1 mV) *(estimate)* | 2.16% (15.1 mV) worst rail *(estimate)* |
-| Slew, capacitance and clock slew | met; worst data slew 0.291 ns at FF (at most 0.32); clock pin slew 31.0 ps at TT (at most 60); no capacitance miss | met; worst data slew 0.316 ns at SS (at most 0.32); clock pin slew 32.6 ps at TT; no capacitance miss |
+| Slew, capacitance and clock slew | met; worst data slew 0.288 ns at FF (at most 0.32); clock pin slew 38.5 ps at TT (at most 60); no capacitance miss | met; worst data slew 0.278 ns at FF (at most 0.32); clock pin slew 42.1 ps at TT; no capacitance miss |
 | DRC and LVS | no judged marker; LVS traced to cell pins | no judged marker; LVS traced to cell pins |
-| Power on the sustained workload | 73.6 mW at TT, 53.6 mW of it in the register files *(estimate)* | 74.1 mW at TT, 53.6 mW of it in the register files *(estimate)* |
-| Late kit: no banned cell, at most 6% of standard cells changed | n/a | no banned cell (29 replaced); 228 of 65,278 standard cells changed besides the replacements, 0.35% (`make check-eco`); 0.44% with them (sign-off's goal) |
-| Late kit capacitance (M1 to M7 +12%) on the stock design | costs 43.9 ps of setup at SS (+52.1 to +8.2 ps with `scan_en` at 0 as sign-off holds it, `latekit-cost-1`), within the stock design's +52.1 ps | repaired by the ECO |
+| Power on the sustained workload | 73.9 mW at TT, 53.6 mW of it in the register files *(estimate)* | 74.4 mW at TT, 53.6 mW of it in the register files *(estimate)* |
+| Late kit: no banned cell, at most 6% of standard cells changed | n/a | no banned cell (29 replaced); 128 of 66,345 standard cells changed besides the replacements, 0.19% (`make check-eco`); 0.28% with them (sign-off's goal) |
+| Late kit capacitance (M1 to M7 +12%) on the stock design | costs 37.7 ps of setup at SS (+46.0 to +8.3 ps, the late kit ECO's first timing, `flow-5`), within the stock design's +46.0 ps | repaired by the ECO |
 
-Figures that rest on the macro's typical-only timing view are estimates. The project's clock check reads 89.2 ps of `clk` register skew at SS and 65.6 ps at FF on `stq` (the plan's tree target is 100 ps).
+Figures that rest on the macro's typical-only timing view are estimates. The project's clock check reads 80.6 ps of `clk` register skew at SS and 63.7 ps at FF on `stq` (the plan's tree target is 100 ps), with every register file write clock inside its window at both corners (`flow-5`).
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review tables (`doc/design_review.rst`), the protocol model check (`make model`), the RTL with its reference model and testbench (12 runs and an extra counter run, coverage and mutants in CI), the constraints of both modes, the flow from synthesis to GDS with its closure ECO in three rounds, the late kit ECO, the hand-off views with their check, and the project's own checks. Release 1.1 removed the four-state reset failure at its cause, in synthesis's recoding of `u_csr.state` (`reset-synth-1`). It also gave the ECO scripts one shared file for their session set-up and change tracking, let the write clock step read the arrivals of the design that it changes (`eco-common-1`), cut CI's repeated synthesis and let its checks run side by side, and redrew the layout picture as a floorplan. On the rebuilt design it mended two misses of `rebuild-4`: slew after the ECOs' full reroutes (`fix-margin-1`, `late-eco-5`) and `clk` register skew at SS (`skew-vt-1`). One `make signoff` from an empty build folder now passes at both levels with release runs (`rebuild-6`), and the views of both levels were rewritten from it and passed their check (`views-6`). Work toward release 1.2 closed the flow's second functional view (`scan_en` is held at 0 in the one functional SDC, and the shift mode's hold has a stage of its own, `flow-1`), found why ECO routes changed untouched wires (extraction re-encodes them) and keeps the router's wires through it (`eco-route-1`), bound a check of the crossing's request fields to the register slice (`fn-check1`), and described the placement of the banks' logic in the plan with one fenced placement for comparison (`bank-regions-1`), which lost 35 ps and 41% of wire length, so the banks stay unfenced.
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review tables (`doc/design_review.rst`), the protocol model check (`make model`), the RTL with its reference model and testbench (12 runs and an extra counter run, coverage and mutants in CI), the constraints of both modes, the flow from synthesis to GDS with its closure ECO in three rounds, the late kit ECO, the hand-off views with their check, and the project's own checks. Release 1.1 removed the four-state reset failure at its cause, in synthesis's recoding of `u_csr.state` (`reset-synth-1`). It also gave the ECO scripts one shared file for their session set-up and change tracking, let the write clock step read the arrivals of the design that it changes (`eco-common-1`), cut CI's repeated synthesis and let its checks run side by side, and redrew the layout picture as a floorplan. On the rebuilt design it mended two misses of `rebuild-4`: slew after the ECOs' full reroutes (`fix-margin-1`, `late-eco-5`) and `clk` register skew at SS (`skew-vt-1`). One `make signoff` from an empty build folder now passes at both levels with release runs (`rebuild-6`), and the views of both levels were rewritten from it and passed their check (`views-6`). Release 1.2 closed the flow's second functional view (`scan_en` is held at 0 in the one functional SDC, and the shift mode's hold has a stage of its own, `flow-1`) with the two faults that it uncovered (slew in the scan enable tree and a late register tree branch, `flow-4`), found why ECO routes changed untouched wires (extraction re-encodes them) and keeps the router's wires through it (`eco-route-1`), brought every register file write clock inside its window at both corners (`wclk-delay-1`), gave the stock design more setup than the late kit costs it by Vt swaps that hold guards (`vt-guard-1`, `flow-5`), made the views check compare each input with its own worst path (`views-7`), bound a check of the crossing's request fields to the register slice (`fn-check1`), and described the placement of the banks' logic in the plan with one fenced placement for comparison (`bank-regions-1`), which lost 35 ps and 41% of wire length, so the banks stay unfenced.
 
 Open:
 
-- both ECOs still route every signal net again after their repairs, which took back 20 to 36 ps of setup in release 1.0 (`eco-3`, `fix-1`, `late-eco-4`), so both keep their 45 ps setup margin, their 20% slew margin and their closing Vt swaps. Release 1.2 found why the first try at routing only the changed nets failed (`fix-0`): extraction re-encodes every wire and drops the router's patches, so the ECOs now copy the wires around each extraction and put them back. An incremental route then passed on a copy of the routed design with 20 changed cells (45 nets rerouted, no untouched net moved, `eco-route-1`), but not on the closure ECO itself (423 cells added, 160 resized): the router stopped twice on a kept net's pin without access point (DRT-1231), and then stood at 275 violations that its later passes no longer worked on, the same 275 after the wires of all 156 nets that they named had been removed and routed again (`rel12-record-1`, `flow-2`). The cause was not found. The incremental route stays in `flow/scripts/eco_route.tcl`, switched off, and `make check-eco-wires` compares the wires of any two routed databases;
+- both ECOs still route every signal net again after their repairs, so both keep their 45 ps setup margin, their 20% slew margin and their closing Vt swaps. Three well-founded attempts at routing only the changed nets failed. The first (`fix-0`) lost the router's wires to extraction, which re-encodes every wire and drops the router's patches, so the ECOs now copy the wires around each extraction and put them back; an incremental route then passed on a copy of the routed design with 20 changed cells (45 nets rerouted, no untouched net moved, `eco-route-1`). On the closure ECO itself the second (`rel12-record-1`, `flow-2`) stopped twice on a kept net's pin without access point (DRT-1231), and then stood at 275 violations that its later passes no longer worked on, the same 275 after the wires of all 156 nets that they named had been removed and routed again. The third (`inc-neighbour-1`) also freed the wires of the 14,788 nets of cells within 1 um of a change, and stood at 1,549 such violations, again unchanged after the nets that they named were routed again. The cause was not found: it lies outside the wires that the ECO removes. The incremental route stays in `flow/scripts/eco_route.tcl`, switched off, and `make check-eco-wires` compares the wires of any two routed databases. With the path comparison of `0f6ccce`, the full reroute of `flow-5`'s closure ECO moved the paths that cross no changed net by -4.0 ps at most; what it takes back lies on the repaired paths, which the Vt step now makes good;
 - at a release the mutant score counts the design's own bench alone, and there `u_csr.read_value[18]` stuck at 0 (bit 18 of the search counter) survives, 29 of 30 over the 85% bar. Only a counter can read back bit 18, and `CNT_SEARCH` gains at most three a cycle, so a run needs at least 87,382 cycles. Every run of the design's own bench is repeated on both gate netlists from four starts, and a run cannot tell RTL from netlist, so no test inside the score can reach the bit without the gate runs repeating it. The counter run (`test=search_count`) stays an extra bench. It takes 2.2 to 3.5 s on the RTL and 8.5 to 10.1 s on the synthesized netlist, and chained after `test=wrap` it gave 30 of 30 for 38 s more over the four gate runs of that netlist, which was not adopted (`fn-check1`, `runs/release_1_2.rst`);
 - the mutant `u_csr.issue` stuck at 1 survives. The extra bench now binds a check to the register slice that the crossing's request fields stay as launched until the acknowledge has come back, and with the mutant applied to a copy of the RTL every run still meets it, because `w_data` cannot change from a launch until the slave is idle again. The mutant therefore moves `cross_wdata` only while no request is out. The check fails on a forced change of `cross_wdata` two `aclk` edges after a launch. Sign-off simulates its mutants on a flat design without the RTL's instances, where the check prints that it was skipped;
-- the views check compares each input with its own worst path in a timing session of the project's on the views' parasitics (`scripts/input_slacks.tcl`), not with the path that sign-off records for the endpoint, which may start at another port. On `flow-3`'s `stq` it passes, with the models 10.0 to 79.9 ps above the measured input slack at every corner, and `st1_req_addr[3]`, which release 1.1 read 163.7 ps below sign-off at `stq_eco` (`views-6`), now lies 47.9 ps above its own path at SS. The views of `stq_eco` were not written in 1.2, so that level's figure was not read again (`views-7`). The tolerance stays at 10% of the period, and it misses one bad input: the SS setup arc of `st1_req_addr[3]` made 150 ps longer reads -102.1 ps and passes, while 250 ps fails. `make check-views-cases` runs both and reports the first as a listed miss;
-- the stock design must keep a setup margin at SS at least as large as the late kit's cost on it. In `flow-3` it kept +13.1 ps against a cost of 29.6 ps. The full reroute took back all 70 ps that the closure ECO's repair had gained on global route estimates, and a Vt step with a 40 ps margin reached only +17.6 ps and broke hold at FF (-13.0 ps), so it was reverted. With the scan enable tree and the register tree repaired (`flow-4`) it keeps +16.8 ps against a cost of 36.2 ps, and the Vt step found nothing under its 10 ps margin. Closing this takes setup that survives the reroute, which the incremental route would give;
-- the scan enable tree and the register tree's far branches are repaired by `a52e847` and `cf55399`. With them `flow-4` passed sign-off at both levels, but the project's clock check failed at FF: one register file write clock arrives 6.4 ps ahead of its window (179.9 ps against 186.3), and the closure ECO's write clock step reports its windows at SS only;
-- the closure ECO's report of untouched paths compared an endpoint's worst path over all path groups after the ECO with the one path recorded before, so its largest move (-709.2 ps in `flow-3`) was not the move of one path. `0f6ccce` times each recorded path again from its own startpoint, which on an unchanged database moved all 481 recorded paths by 0.0 ps, and has not yet run in an ECO.
+- the views check's tolerance of 10% of the period misses one bad input: the SS setup arc of `st1_req_addr[3]` made 150 ps longer reads -102.1 ps and passes, while 250 ps fails; `make check-views-cases` runs both and reports the first as a listed miss (`views-7`). The views of both levels, written from `flow-5`, pass the check with every input 10.2 to 70.9 ps above its own worst path, `st1_req_addr[3]` among them at `stq_eco` too (`views-8`);
+- release 1.1 was not rebuilt to its final database (`rebuild-8` stopped in detailed routing), so the before-and-after table in `runs/release_1_2.rst` counts 1.1's cells by kind at global route only; its sign-off figures are `rebuild-6`'s.
 
 ## Use
 
@@ -58,7 +56,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/stq.toml --only lock,design,bench,coverage,mutants` beside synthesis and the flow through placement, then side by side the check that nothing is unconstrained and every constraint matches, `signoff run --early` on the placed database, and `scripts/check_floorplan.tcl` with its bad inputs. The function checks take the cores that placement leaves (`nproc` less its eight threads), and the checks of the placed design take every core; the flow's stages keep their eight threads. In a clean clone of commit `1ce1eda` with an empty HOME, `.ci/run` passed in 11.1 minutes on the idle 15-core machine (`ci-s11`), and in a clean clone of `cf55399` in 10.7 minutes at the lowest priority beside a 14-thread flow run (`ci-s12`); CI's own run on a clean checkout of `30374a1` passed in 18.4 minutes. In a clean clone of `7fd099d` with an empty HOME it passed in 24.0 minutes on this 15-core machine, beside an 8-thread flow run (`ci-s10`; 29.1 minutes for `5ace376` before the changes). Most of it is synthesis and timing-driven global placement, which the flow and CI share.
+It runs `signoff run signoff/stq.toml --only lock,design,bench,coverage,mutants` beside synthesis and the flow through placement, then side by side the check that nothing is unconstrained and every constraint matches, `signoff run --early` on the placed database, and `scripts/check_floorplan.tcl` with its bad inputs. The function checks take the cores that placement leaves (`nproc` less its eight threads), and the checks of the placed design take every core; the flow's stages keep their eight threads. In a clean clone of commit `1ce1eda` with an empty HOME, `.ci/run` passed in 11.1 minutes on the idle 15-core machine (`ci-s11`), in a clean clone of `cf55399` in 10.7 minutes at the lowest priority beside a 14-thread flow run (`ci-s12`), and in a clean clone of `009fe60` in 12.5 minutes at the lowest priority beside the 14-thread release run (`ci-s13`); CI's own run on a clean checkout of `30374a1` passed in 18.4 minutes. In a clean clone of `7fd099d` with an empty HOME it passed in 24.0 minutes on this 15-core machine, beside an 8-thread flow run (`ci-s10`; 29.1 minutes for `5ace376` before the changes). Most of it is synthesis and timing-driven global placement, which the flow and CI share.
 
 Outside CI:
 
