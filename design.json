@@ -4,6 +4,7 @@
     "rtl/stq_pkg.sv",
     "rtl/stq_sync.sv",
     "rtl/stq_reset_sync.sv",
+    "rtl/stq_reset_cross.sv",
     "rtl/stq_clock_gate.sv",
     "rtl/stq_out_queue.sv",
     "rtl/stq_sram_32x46.sv",

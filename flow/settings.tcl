@@ -57,8 +57,8 @@ proc repair_design_rules {args} {
 }
 
 # Scan
-# Flattened names of the reset synchronizers' flops (both stages reset asynchronously) and of the first
-# stages of the two-flop synchronizers
+# Flattened names of the reset synchronizers' flops (those that reset asynchronously stay out of scan) and of
+# the first stages of the two-flop synchronizers
 set reset_sync_pattern {(^|\.)u_\w*reset\w*\.stage[12]\$}
 set sync_first_stage_pattern {(^|\.)u_\w*_sync\.stage1\$}
 

@@ -114,11 +114,15 @@ module stq
   assign scan_in_unused = scan_in;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // resets, each synchronized into both clocks
+  // Resets, each synchronized into both clocks. Within its own clock a reset
+  // asserts at once, since every flop that reads it is cleared by it; the copy
+  // in the other clock asserts at an edge of that clock, since it also steers
+  // flops of the register slice that it does not clear.
   logic core_reset;
   logic axi_reset_core;
   logic axi_reset;
   logic core_reset_axi;
+  logic core_released_axi;
 
   stq_reset_sync u_core_reset (
     .clk        (clk),
@@ -127,12 +131,16 @@ module stq
     .reset_out  (core_reset)
   );
 
-  stq_reset_sync u_axi_reset_core (
+  // The core half needs no word of the AXI reset's release.
+  /* verilator lint_off PINCONNECTEMPTY */
+  stq_reset_cross u_axi_reset_core (
     .clk        (clk),
     .reset_n_in (aresetn),
     .scan_mode  (scan_mode),
-    .reset_out  (axi_reset_core)
+    .reset_out  (axi_reset_core),
+    .released   ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   stq_reset_sync u_axi_reset (
     .clk        (aclk),
@@ -141,11 +149,12 @@ module stq
     .reset_out  (axi_reset)
   );
 
-  stq_reset_sync u_core_reset_axi (
+  stq_reset_cross u_core_reset_axi (
     .clk        (aclk),
     .reset_n_in (rst_n),
     .scan_mode  (scan_mode),
-    .reset_out  (core_reset_axi)
+    .reset_out  (core_reset_axi),
+    .released   (core_released_axi)
   );
 
   // control registers
@@ -482,6 +491,7 @@ module stq
     .axi_reset_core          (axi_reset_core),
     .axi_reset               (axi_reset),
     .core_reset_axi          (core_reset_axi),
+    .core_released_axi       (core_released_axi),
     .s_axi_awvalid           (s_axi_awvalid),
     .s_axi_awready           (s_axi_awready),
     .s_axi_awaddr            (s_axi_awaddr),

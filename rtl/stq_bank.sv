@@ -121,13 +121,16 @@ module stq_bank
   assign write_index = encode(first_free);
 
   // Both ports are compared against every entry at once, and the route's port
-  // choice only selects the finished vector.
+  // choice only selects the finished vector. An entry whose commit lands at
+  // this edge (committing) already counts as committed: its commit was taken
+  // two cycles ago, so the new store may lie more than 511 numbers after it.
   logic [STORE_PORTS-1:0][ENTRIES-1:0] older_than_store;
   logic [ENTRIES-1:0]                  older_than_new;
+  logic [ENTRIES-1:0]                  committing;
 
   for (genvar p = 0; p < STORE_PORTS; p++) begin : g_older
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-      assign older_than_store[p][e] = committed[e] || seq_before(seq[e], store_seq[p]);
+      assign older_than_store[p][e] = committed[e] || committing[e] || seq_before(seq[e], store_seq[p]);
     end
   end
 
@@ -197,7 +200,6 @@ module stq_bank
 
   logic [1:0][ENTRIES-1:0] commit_match;
   logic [1:0][ENTRIES-1:0] commit_match_q;
-  logic [ENTRIES-1:0]      committing;
   logic [ENTRIES-1:0]      flush_mark;
   logic [ENTRIES-1:0]      flush_mark_q;
   logic [ENTRIES-1:0]      removed;
@@ -205,9 +207,12 @@ module stq_bank
 
   assign committing = commit_match_q[0] | commit_match_q[1];
 
+  // An entry whose commit lands at this edge is no longer uncommitted, so a
+  // second commit of its number matches nothing.
   for (genvar s = 0; s < 2; s++) begin : g_commit
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-      assign commit_match[s][e] = commit_valid[s] && valid[e] && !committed[e] && (seq[e] == commit_seq[s]);
+      assign commit_match[s][e] = commit_valid[s] && valid[e] && !committed[e] && !committing[e]
+          && (seq[e] == commit_seq[s]);
     end
   end
 

@@ -3,7 +3,9 @@
 // a two-flop synchronizer, while the address, data and read value it carries
 // stay still in their registers. The registers and counters live on the core
 // clock. Each half of the crossing is held in reset by either reset, and the
-// slave answers SLVERR itself while the core half is not up.
+// slave answers SLVERR itself while the core half is not up. The other
+// domain's reset reaches each half as a copy that changes only at that half's
+// clock edges.
 module stq_csr
   import stq_pkg::*;
 (
@@ -14,6 +16,7 @@ module stq_csr
   input  logic                   axi_reset_core,
   input  logic                   axi_reset,
   input  logic                   core_reset_axi,
+  input  logic                   core_released_axi,
 
   // Only byte 0 of the registers is writable, and the low two address bits
   // are ignored.
@@ -128,6 +131,9 @@ module stq_csr
   logic        aw_have_next;
   logic        w_have_next;
   logic        ar_have_next;
+  logic        write_met;
+  logic        read_met;
+  logic        start_met;
 
   assign aw_take = s_axi_awvalid && s_axi_awready;
   assign w_take = s_axi_wvalid && s_axi_wready;
@@ -139,7 +145,8 @@ module stq_csr
   assign start_read = (state == IDLE) && ar_have && !(aw_have && w_have);
   assign start = start_write || start_read;
   assign start_word = start_write ? aw_word : ar_word;
-  assign blocked = axi_crossing_reset || !core_up || (start_word > REG_LAST);
+  assign start_met = start_write ? write_met : read_met;
+  assign blocked = axi_crossing_reset || !core_up || start_met || (start_word > REG_LAST);
   assign issue = start && !blocked;
   assign abort = (state == WAIT) && (axi_crossing_reset || !core_up);
   assign finish = (state == WAIT) && !abort && (ack_seen == request_toggle);
@@ -170,6 +177,19 @@ module stq_csr
         end
       end
     endcase
+  end
+
+  // A complete access that waits behind another one remembers a core reset
+  // that meets it, from the cycle of its last handshake until it starts, and
+  // is then answered SLVERR, since the core half may be up again by then.
+  always_ff @(posedge aclk) begin
+    if (axi_reset) begin
+      write_met <= 1'b0;
+      read_met <= 1'b0;
+    end else begin
+      write_met <= (write_met || core_reset_axi) && aw_have_next && w_have_next;
+      read_met <= (read_met || core_reset_axi) && ar_have_next;
+    end
   end
 
   always_ff @(posedge aclk) begin
@@ -267,6 +287,10 @@ module stq_csr
 
   logic core_crossing_reset;
   logic request_seen;
+  logic release_seen;
+  logic core_down;
+  logic axi_down;
+  logic arm;
   logic access;
   logic write_ctrl;
   logic write_err;
@@ -279,14 +303,41 @@ module stq_csr
     .data_out (request_seen)
   );
 
+  // 1 while the AXI half is out of the core reset
+  stq_sync u_release_sync (
+    .clk      (clk),
+    .data_in  (core_released_axi),
+    .data_out (release_seen)
+  );
+
   // After a reset the core half waits until the request line is back at its
   // reset level, so that a toggle issued before the reset is never served.
+  // After a core reset it also waits until the AXI half has been through that
+  // reset and left it: the AXI half learns of the reset only at an aclk edge,
+  // and a request that it launched before then is withdrawn by that time.
+  // core_down records the core reset and axi_down the AXI half's, each until
+  // the next arming, so that neither order of the two is lost.
+  assign arm = !request_seen && release_seen && (!core_down || axi_down);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      core_down <= 1'b1;
+    end else if (armed) begin
+      core_down <= 1'b0;
+    end
+    if (!release_seen) begin
+      axi_down <= 1'b1;
+    end else if (armed) begin
+      axi_down <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (core_crossing_reset) begin
       armed <= 1'b0;
       ack_toggle <= 1'b0;
     end else begin
-      if (!request_seen) begin
+      if (arm) begin
         armed <= 1'b1;
       end
       if (access) begin
@@ -295,7 +346,10 @@ module stq_csr
     end
   end
 
-  assign access = armed && (request_seen != ack_toggle);
+  // The AXI reset's copy changes only at clk edges and stops an access in the
+  // cycle in which it rises, so that the withdrawal of a request that the AXI
+  // reset causes never reaches an armed core half.
+  assign access = armed && !axi_reset_core && (request_seen != ack_toggle);
   assign write_ctrl = access && cross_write && (cross_index == REG_CTRL[INDEX_BITS-1:0]) && cross_wstrb;
   assign write_err = access && cross_write && (cross_index == REG_ERR[INDEX_BITS-1:0]) && cross_wstrb;
 

@@ -81,8 +81,8 @@ reason = "the flow swaps the flops for scan flops and stitches 16 chains by loca
 # Crossings of the register slice
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_csr.request_toggle", "u_csr.ack_toggle", "u_csr.armed"]
-reason = "The request toggle enters clk through u_csr.u_request_sync, and the acknowledge toggle and the core half's armed level enter aclk through u_csr.u_ack_sync and u_csr.u_up_sync. Each is a two-flop synchronizer without reset."
+from = ["u_csr.request_toggle", "u_csr.ack_toggle", "u_csr.armed", "u_core_reset_axi.stage2"]
+reason = "The request toggle enters clk through u_csr.u_request_sync, and the acknowledge toggle and the core half's armed level enter aclk through u_csr.u_ack_sync and u_csr.u_up_sync. The AXI half's copy of the core reset returns to clk through u_csr.u_release_sync, so that the core half arms only after the AXI half has left that reset. Each is a two-flop synchronizer without reset."
 
 [[crossing]]
 scheme = "qualified"
@@ -97,7 +97,7 @@ scheme = "reset"
 modes = ["func"]
 from = ["rst_n", "aresetn"]
 to = ["u_core_reset.stage*", "u_core_reset_axi.stage*", "u_axi_reset.stage*", "u_axi_reset_core.stage*"]
-reason = "Each reset port clears both flops of its synchronizer in each clock asynchronously and is released after two edges of that clock. Only the synchronizer outputs reach the logic, which resets synchronously."
+reason = "Each reset port clears the first flop of its synchronizer in each clock asynchronously and is released after two edges of that clock. In its own clock the port also clears the second flop, and every flop that reads that copy is cleared by it. The copy in the other clock (u_core_reset_axi, u_axi_reset_core) takes the second flop without a clear, so it changes only at that clock's edges. Only the synchronizer outputs reach the logic, which resets synchronously."
 
 # Structure listed on purpose
 [[allow]]

@@ -72,8 +72,9 @@ set_output_delay {*}$axi -max 1180 $axi_outputs
 set_output_delay {*}$axi -min 0 $axi_outputs
 
 # Asynchronous resets
-# Both resets assert asynchronously and are released only through the two-flop reset synchronizers of each clock,
-# so their paths get a bound of one core period in place of setup, and no hold or removal check.
+# Both resets clear the first flop of their two-flop reset synchronizers in each clock asynchronously and are
+# released only through them, so their paths get a bound of one core period in place of setup, and no hold or
+# removal check.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n aresetn}]
 set_false_path -hold -from [get_ports {rst_n aresetn}]
 
