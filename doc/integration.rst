@@ -71,7 +71,8 @@ Clocks
 Both clocks enter on the north edge, ``clk`` at 850 MHz and ``aclk`` at
 425 MHz. Neither is divided or generated inside the block. The two are
 asynchronous and need no phase relation, since the register slice crosses
-between them through its own synchronizers.
+between them through its own synchronizers. ``aclk`` may run at 2,352 ps or
+slower. The core domain does not need ``aclk``, which may stop.
 
 =========  =================  ===============  ==================  ======  =======================
 Clock      Source             ``func``         ``shift``           Pin x   Insertion at SS
@@ -92,8 +93,10 @@ Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Both
-are active low, take effect asynchronously and are released through two-flop
-synchronizers in each clock, so the chip can drive them from any source. The
+are active low and are released through two-flop synchronizers in each clock,
+so the chip can drive them from any source. Each takes effect in its own domain
+as soon as it falls, and in the other domain's half of the register slice at
+the next edge of that domain's clock. The
 path from each reset pin to its synchronizers is bounded by one ``clk``
 period, with no hold or removal check. Let edge *R* be the first edge of the
 domain's clock that samples its reset pin high again. The domain is in reset
@@ -115,7 +118,7 @@ Reset alone    While in reset                                       After releas
 The core must be reset together with the queue, since a transfer at the first
 edge of a core reset is lost and stores and loads in flight get no response.
 Likewise the debug master must be reset with ``aresetn``. A write in flight has
-then acted before the reset or not at all.
+then acted by the second ``clk`` edge after ``aresetn`` falls, or not at all.
 
 
 Port budgets
@@ -146,8 +149,8 @@ straight from one, so no path runs through the block from pin to pin.
 Scan and test modes
 -------------------
 
-The block has full scan in 16 chains. Every flip-flop except the eight of the
-reset synchronizers is a scan flip-flop. The chains were stitched by location
+The block has full scan in 16 chains. Every flip-flop except the six that the
+reset synchronizers clear asynchronously is a scan flip-flop. The chains were stitched by location
 after global placement and reordered along the clock tree's leaves after the
 tree was built, so the routed netlist is the reference for their order. The
 ASAP7 scan flip-flops have only an inverted output, so a chain may invert

@@ -41,12 +41,13 @@ number *f* when (s - f) mod 1024 lies in 0 to 511.
 Legal traffic obeys these rules, and the queue's behaviour is only defined for
 it, except where an error bit in ``ERR`` says otherwise:
 
-* Every uncommitted store and every load in flight lie within a window of 512
-  sequence numbers.
+* Every uncommitted store, every load in flight and every flush number lie
+  within a window of 512 sequence numbers. A store counts as committed from the
+  cycle after its commit is taken.
 * No load in flight is older than a committed store, because the reorder
   buffer commits in program order.
-* A sequence number belongs to one store, or to the two parts of one split
-  store, which always lie in adjacent banks *b* and (b+1) mod 4.
+* A sequence number belongs to one uncommitted store, or to the two parts of
+  one split store, which always lie in adjacent banks *b* and (b+1) mod 4.
 * The reorder buffer commits a store only once it has seen ``ST_WRITTEN`` on
   ``stN_rsp`` for each part. It may commit in the very cycle in which the last
   of these responses is presented, so a store taken in cycle *s* can be
@@ -503,7 +504,7 @@ These pins are on the north edge, west of the notch.
    * - ``aclk``
      - in
      - 1
-     - AXI4-Lite clock, 2,352 ps in ``func`` and 10 ns in ``shift``,
+     - AXI4-Lite clock, 2,352 ps or slower in ``func`` and 10 ns in ``shift``,
        asynchronous to ``clk``
      - clock
    * - ``rst_n``
@@ -610,6 +611,8 @@ The status is the first of these that applies:
 #. ``ST_REPLAY_FULL`` when the bank has no free entry.
 #. ``ST_WRITTEN`` otherwise.
 
+A store whose mask is 0 takes an entry, matches no load and drains with mask 0.
+
 An entry is free when it is not valid and the reuse guard has run out. An entry
 released by the drain or removed by a flush at edge *E* is not written at edges
 *E+1* to *E+3*, and can be written again at edge *E+4*, by a store taken in
@@ -678,15 +681,16 @@ three entries at the transfer edge and reaches no output through logic, so it
 may change in any cycle. With ``dr_ready`` held 1 and committed stores waiting,
 ``dr_valid`` stays 1 and one store leaves in every cycle.
 
-With the drain idle and ``dr_ready`` held 1, the stores committed in cycle *c*
+With the drain idle and ``dr_ready`` held 1 from cycle *c* on, the stores
+committed in cycle *c*
 leave one per cycle, and the *k*-th of them in drain order (k = 1 to 4) is
 presented in cycle *c+4+k* at the latest. A single store committed in cycle *c*
 is thus presented by cycle *c+5*, and with two split stores committed in *c*
 the fourth part is presented by cycle *c+8*. The drain is idle when every store
 committed before cycle *c* has left on the drain.
 
-``dr_perr`` is 1 when the doubleword fails its parity check, and it then sets
-``ERR.drain_parity``.
+``dr_perr`` is 1 when the doubleword fails its parity check, and its transfer
+sets ``ERR.drain_parity``.
 
 The L1 takes over a store at its drain transfer. Because the core reads the L1
 and the queue side by side, the queue keeps the store visible to loads for a
@@ -896,7 +900,8 @@ R. The ready signals are registered. When no access is in progress,
 A write acts in the core domain a few ``clk`` cycles after its handshakes, and
 its B comes only after that. A read samples its register in the core domain
 after the AR handshake, and its R follows. The exact latency is free, but B or
-R comes within 32 ``aclk`` cycles of the last handshake of the access.
+R comes within 32 ``aclk`` cycles of the last handshake of the access, plus
+the cycles for which the master holds the response of an earlier access.
 
 
 Resets
@@ -904,14 +909,17 @@ Resets
 
 Each domain has its own active-low reset, synchronized inside by two flip-flops.
 Both resets also reach the other domain, and each half of the AXI crossing is
-held in reset by either of them.
+held in reset by either of them. A reset takes effect in its own domain as soon
+as it falls, and in the other domain at the first edge of that domain's clock
+after it falls.
 
 Core reset (``rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Let edge *A* be the first ``clk`` edge after ``rst_n`` falls, and edge *R* the
 first ``clk`` edge at which ``rst_n`` is sampled high again. The core domain
-is in reset from edge *A* to edge *R+2* inclusive.
+is in reset from edge *A* to edge *R+2* inclusive. A pulse shorter than a
+period resets the domain, with *R* = *A*.
 
 * A transfer at edge *A*, on any core port, is lost. The queue forgets it, and
   the core, which is reset with the queue, must forget it too.
@@ -932,8 +940,12 @@ The AXI slave keeps working through a core reset. Let edge *Q* be the first
 ``aclk`` edge at which ``rst_n`` is sampled high again.
 
 * An access that has been taken but not yet answered when ``rst_n`` falls
-  completes with ``SLVERR``, and has no effect after the reset. A response
-  already presented on B or R stays as it is.
+  completes with ``SLVERR``, a read returns 0, and it has no effect after the
+  reset. This holds for an access that waits while another is served, however
+  long the master holds the other's response. The slave learns of the reset at
+  the first ``aclk`` edge after ``rst_n`` falls, so a response presented at that
+  edge stays as it is, like one presented earlier. Such an access acted before
+  the reset.
 * An access whose last handshake is at or before ``aclk`` edge *Q+1*
   completes with ``SLVERR``, and a read returns 0. It never reaches the core
   domain.
@@ -956,8 +968,7 @@ first ``aclk`` edge at which ``aresetn`` is sampled high again.
   ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0, and the other
   AXI outputs are free.
 * An access in flight is abandoned, since the master is reset too. A write in
-  flight has either acted before the reset or not at all, and never acts after
-  it.
+  flight acts, if at all, by the second ``clk`` edge after ``aresetn`` falls.
 * The queue, ``CTRL``, ``ERR``, the counters, the credits and every core port
   carry on untouched.
 * From ``aclk`` cycle *R'+3* the ready signals are 1, and an access offered

@@ -90,7 +90,9 @@ numbers compare by the sign of their 10-bit difference, which is correct
 because the reorder buffer holds at most 512 instructions. Committed entries
 are never compared by sequence number, since a stalled drain can keep them
 longer than the sequence space lasts. By definition they are older than every
-load and store in flight.
+load and store in flight. An entry counts as committed from the cycle after its
+commit is taken, one cycle before its committed bit is set, so the compare for
+a new store also reads the commit match register.
 
 
 Units
@@ -147,15 +149,21 @@ Every module lives in its own file under ``rtl/``, and the parameters live in
    * - ``stq_clock_gate``
      - many
      - wrapper of ``ICGx1_ASAP7_75t_R``
-   * - ``stq_sync``, ``stq_reset_sync``
+   * - ``stq_sync``, ``stq_reset_sync``, ``stq_reset_cross``
      - few
-     - two-flop synchronizer and reset synchronizer wrappers
+     - two-flop synchronizer, reset synchronizer, and reset copy for the
+       other clock domain
 
 Datapath flip-flops have no reset. Control flip-flops use a synchronous reset,
-because ASAP7 has no scan flip-flop with an asynchronous one. Only the two
-flip-flops of each reset synchronizer reset asynchronously, and they stay out
-of the scan chains. Both clear at once, so a domain is already in reset at the
-first edge after its reset port falls.
+because ASAP7 has no scan flip-flop with an asynchronous one. Only the reset
+synchronizers' flip-flops reset asynchronously, and they stay out of the scan
+chains. In a reset's own domain both flip-flops clear at once, so the domain is
+already in reset at the first edge after its reset port falls. The copy that a
+reset sends to the other domain (``stq_reset_cross``) clears only its first
+flip-flop. Its second is a plain scan flip-flop, so the copy changes only at
+edges of the receiving clock. We need that because the copy steers flip-flops
+of the register slice that it does not clear, and a copy that rose with the
+port could be caught by some of them at an edge and missed by others.
 
 
 Load search
@@ -339,8 +347,15 @@ of one ``clk`` period and have no hold check across the domains.
 
 Each half of the crossing is held in reset by either reset. While the core
 domain or its half of the crossing is in reset, the slave answers ``SLVERR``
-itself and the request never reaches the core domain. A toggle issued before a
-reset therefore cannot act after it.
+itself and the request never reaches the core domain. An access that waits
+behind another one remembers a core reset that meets it, and is answered
+``SLVERR`` when its turn comes, even if the core domain is up again by then.
+
+The AXI half learns of a core reset only at an ``aclk`` edge, so it may launch
+one more request after ``rst_n`` has fallen. After a core reset the core half
+therefore arms only once its synchronized copy of the AXI half's reset has
+risen and fallen again, by which time that request has been withdrawn. A toggle
+issued before a reset therefore cannot act after it.
 
 
 Clocks, resets and test
@@ -365,8 +380,9 @@ Clocks, resets and test
 
 The modes are ``func`` and ``shift``. Each clock domain has its own active-low
 reset, ``rst_n`` for ``clk`` and ``aresetn`` for ``aclk``. Both are synchronized
-into both domains, so there are four reset synchronizers, each of two
-flip-flops with an asynchronous reset. ``scan_mode`` bypasses them. Every
+into both domains, so there are four reset synchronizers of two flip-flops
+each. The two in their own domain clear both flip-flops asynchronously, and the
+two copies for the other domain only the first. ``scan_mode`` bypasses them. Every
 port's ready is low while the logic behind it is in reset.
 
 Clock gates sit per entry (allocation), per pipeline stage, per counter
@@ -376,8 +392,9 @@ gate is open in ``shift``.
 
 Full scan has 16 chains. Chains 0 to 14 run from ``scan_in[14:0]`` to
 ``scan_out[14:0]`` on ``clk``, and chain 15 runs on ``aclk``. The flow swaps
-every flip-flop except the reset synchronizers' for its scan twin and
-stitches the chains by location after global placement, in each domain. At
+every flip-flop except the six asynchronous ones of the reset synchronizers
+for its scan twin and stitches the chains by location after global placement,
+in each domain. At
 the first estimate of about 12,700 flip-flops on ``clk``, a ``clk`` chain holds
 about 850, and the ``aclk`` chain holds the few hundred flip-flops of the AXI
 side. No chain ends on a synchronizer's first stage. The ASAP7 scan flip-flops
