@@ -50,8 +50,8 @@ reason = "the flow swaps the flops for scan flops and stitches 16 chains by loca
 # Crossings of the register slice
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_csr.request_toggle", "u_csr.ack_toggle", "u_csr.armed", "u_core_reset_axi.stage2"]
-reason = "The request toggle enters clk through u_csr.u_request_sync, and the acknowledge toggle and the core half's armed level enter aclk through u_csr.u_ack_sync and u_csr.u_up_sync. The AXI half's copy of the core reset returns to clk through u_csr.u_release_sync, so that the core half arms only after the AXI half has left that reset. Each is a two-flop synchronizer without reset."
+from = ["u_csr.request_toggle", "u_csr.ack_toggle", "u_csr.armed", "u_core_reset_axi.released"]
+reason = "The request toggle enters clk through u_csr.u_request_sync, and the acknowledge toggle and the core half's armed level enter aclk through u_csr.u_ack_sync and u_csr.u_up_sync. The second flop of the AXI half's copy of the core reset (named released after its output) returns to clk through u_csr.u_release_sync, so that the core half arms only after the AXI half has left that reset. Each is a two-flop synchronizer without reset."
 
 [[crossing]]
 scheme = "qualified"
