@@ -36,16 +36,16 @@
     "plusargs": [
       "+test=random +seed=1",
       "+test=workload",
-      "+test=handoff",
-      "+test=credits",
-      "+test=visibility",
-      "+test=split",
+      "+test=handoff,credits",
+      "+test=visibility,split",
       "+test=csr_reset",
-      "+test=core_reset",
-      "+test=axi_reset",
+      "+test=core_reset,axi_reset",
       "+test=backpressure +seed=2",
-      "+test=wrap",
-      "+test=parity"
+      "+test=wrap,parity",
+      "+test=commit_age",
+      "+test=csr_wait",
+      "+test=reset_pulse",
+      "+test=axi_pulse"
     ]
   },
   "spec": "doc/plan.rst",

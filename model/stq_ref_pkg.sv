@@ -139,11 +139,14 @@ package stq_ref_pkg;
     longint taken;
   } store_t;
 
+  // A load searched while fwd_disable is unknown may come back as either LD_FWD or
+  // LD_REPLAY_PARTIAL (either set), and its counter is charged by the status seen at its transfer.
   typedef struct {
     logic [9:0] seq;
     logic [1:0] status;
     logic [63:0] data;
     logic perr;
+    bit either;
     longint taken;
     longint avail;
   } load_result_t;
@@ -221,6 +224,7 @@ package stq_ref_pkg;
     int credits_out;
     int released_last;
     logic [1:0] ctrl;
+    bit fwd_unsure;
     logic [3:0] err;
     int unsigned count[COUNTERS];
     event_t events[$];
@@ -263,8 +267,10 @@ package stq_ref_pkg;
     longint history_base;
     read_t reads[$];
 
-    // Inputs of the edge, as transfers
+    // Inputs of the edge, as transfers. in_rst_low is rst_n as the edge samples it, and in_rst_fell a
+    // fall since the edge before, which resets the domain even when rst_n is back high at this edge.
     bit in_rst_low;
+    bit in_rst_fell;
     bit in_bypass;
     bit in_ld_take[LOAD_PORTS];
     load_t in_ld[LOAD_PORTS];
@@ -327,6 +333,7 @@ package stq_ref_pkg;
 
     function void clear_inputs();
       in_rst_low = 0;
+      in_rst_fell = 0;
       in_bypass = 0;
       for (int p = 0; p < LOAD_PORTS; p++) begin
         in_ld_take[p] = 0;
@@ -361,6 +368,7 @@ package stq_ref_pkg;
       credits_out = 0;
       released_last = 0;
       ctrl = 0;
+      fwd_unsure = 0;
       err = 0;
       for (int k = 0; k < COUNTERS; k++)
         count[k] = 0;
@@ -421,6 +429,7 @@ package stq_ref_pkg;
       r.status = LD_MISS;
       r.data = 0;
       r.perr = 0;
+      r.either = 0;
       r.taken = ld.taken;
       r.avail = ld.taken + 5;
       if (lost) begin
@@ -436,10 +445,11 @@ package stq_ref_pkg;
       if (found.size() == 0)
         return r;
       y = youngest(b, found);
-      if ((ent[b][y].mask & ld.mask) == ld.mask && !ctrl[CTRL_FWD_DISABLE]) begin
+      if ((ent[b][y].mask & ld.mask) == ld.mask && (fwd_unsure || !ctrl[CTRL_FWD_DISABLE])) begin
         r.status = LD_FWD;
         r.data = ent[b][y].data;
         r.perr = ent[b][y].bad_parity;
+        r.either = fwd_unsure;
       end else begin
         r.status = LD_REPLAY_PARTIAL;
       end
@@ -503,8 +513,10 @@ package stq_ref_pkg;
       if (out_ld_rsp_valid[p]) begin
         if (!have) begin
           fail($sformatf("ld%0d_rsp_valid with no result due (seq %0d)", p, out_ld_rsp_seq[p]));
-        end else if (out_ld_rsp_seq[p] != head.seq || out_ld_rsp_status[p] != head.status
-                     || out_ld_rsp_data[p] != head.data || out_ld_rsp_perr[p] != head.perr) begin
+        end else if (!(head.either && out_ld_rsp_seq[p] == head.seq && out_ld_rsp_status[p] == LD_REPLAY_PARTIAL
+                       && out_ld_rsp_data[p] == 0 && !out_ld_rsp_perr[p])
+                     && (out_ld_rsp_seq[p] != head.seq || out_ld_rsp_status[p] != head.status
+                         || out_ld_rsp_data[p] != head.data || out_ld_rsp_perr[p] != head.perr)) begin
           // One literal, since Verilator reads a concatenated format as a number.
           fail($sformatf("ld%0d result seq %0d %s data %h perr %0d, expected seq %0d %s data %h perr %0d (load taken in cycle %0d)",
                          p, out_ld_rsp_seq[p], load_status_name(out_ld_rsp_status[p]), out_ld_rsp_data[p],
@@ -580,9 +592,11 @@ package stq_ref_pkg;
       if (history.size() == 0)
         history_base = now;
 
-      // scan_mode takes rst_n straight to the logic, without the synchronizer's two edges
-      active = in_rst_low || (!in_bypass && (rst_low_1 || rst_low_2));
-      rst_low_2 = rst_low_1;
+      // scan_mode takes rst_n straight to the logic, without the synchronizer's two edges. A pulse
+      // that ends before the edge clears both stages all the same, as if the edge before had sampled
+      // it low, so that R = A.
+      active = in_rst_low || (!in_bypass && (in_rst_fell || rst_low_1 || rst_low_2));
+      rst_low_2 = rst_low_1 || (in_rst_fell && !in_bypass);
       rst_low_1 = in_rst_low;
       first_run = !active && active_1;
 
@@ -602,7 +616,11 @@ package stq_ref_pkg;
       // Output handshakes
       for (int p = 0; p < LOAD_PORTS; p++) begin
         if (in_ld_pop[p]) begin
-          void'(ld_results[p].pop());
+          load_result_t r;
+          r = ld_results[p].pop();
+          if (r.either)
+            add_event(now, out_ld_rsp_status[p] == LD_FWD ? CNT_FWD : CNT_LD_REPLAY_PARTIAL,
+                      out_ld_rsp_status[p] == LD_FWD && r.perr ? ERR_FWD_PARITY : -1);
           ld_outstanding[p]--;
           ld_last_pop[p] = now;
         end
@@ -661,14 +679,20 @@ package stq_ref_pkg;
         end
       end
 
-      // Commit match against the entries of this cycle
+      // Commit match against the entries of this cycle. A store counts as committed from the cycle
+      // after its commit is taken, so an entry matched at the edge before is no longer a candidate.
       for (int k = 0; k < 2; k++) begin
         entry_ref_t slot[$];
         if (!cmt_stage_valid[k])
           continue;
         for (int b = 0; b < BANKS; b++) begin
           for (int i = 0; i < entries; i++) begin
-            if (ent[b][i].valid && !ent[b][i].committed && ent[b][i].seq == cmt_stage_seq[k]) begin
+            bit pending;
+            pending = 0;
+            foreach (commit_matched[m])
+              if (commit_matched[m].bank == b && commit_matched[m].entry == i)
+                pending = 1;
+            if (ent[b][i].valid && !ent[b][i].committed && !pending && ent[b][i].seq == cmt_stage_seq[k]) begin
               entry_ref_t r;
               r.bank = b;
               r.entry = i;
@@ -811,12 +835,13 @@ package stq_ref_pkg;
         r = search(ld_stage[p], lost[p]);
         if (!lost[p])
           count[CNT_SEARCH]++;
-        case (r.status)
-          LD_FWD: add_event(r.avail, CNT_FWD, r.perr ? ERR_FWD_PARITY : -1);
-          LD_REPLAY_BANK: add_event(r.avail, CNT_LD_REPLAY_BANK, -1);
-          LD_REPLAY_PARTIAL: add_event(r.avail, CNT_LD_REPLAY_PARTIAL, -1);
-          default: ;
-        endcase
+        if (!r.either)
+          case (r.status)
+            LD_FWD: add_event(r.avail, CNT_FWD, r.perr ? ERR_FWD_PARITY : -1);
+            LD_REPLAY_BANK: add_event(r.avail, CNT_LD_REPLAY_BANK, -1);
+            LD_REPLAY_PARTIAL: add_event(r.avail, CNT_LD_REPLAY_PARTIAL, -1);
+            default: ;
+          endcase
         ld_results[p].push(r);
       end
 

@@ -11,8 +11,8 @@ module stq_tb;
   // Ports
   logic clk;
   logic aclk;
-  logic rst_n;
-  logic aresetn;
+  wire rst_n;
+  wire aresetn;
   logic scan_en;
   logic scan_mode;
   logic [15:0] scan_in;
@@ -170,6 +170,15 @@ module stq_tb;
     .s_axi_rresp(s_axi_rresp)
   );
 
+  // Each reset port is the cycle drive with an optional pulse laid over it
+  logic rst_n_drive;
+  logic aresetn_drive;
+  logic rst_pulse;
+  logic areset_pulse;
+
+  assign rst_n = rst_n_drive && !rst_pulse;
+  assign aresetn = aresetn_drive && !areset_pulse;
+
   // Run control
   string test;
   int seed;
@@ -266,6 +275,7 @@ module stq_tb;
   logic [31:0] r_data;
   int axi_writes_open;
   int axi_reads_open;
+  int axi_toggles;
   bit axi_abandon;
   bit b_seen;
   bit r_seen;
@@ -274,8 +284,11 @@ module stq_tb;
   bit read_held;
   longint idle_from;
   bit rst_fell;
+  bit areset_fell;
   longint last_core_low;
+  longint last_axi_low;
   bit rst_low_seen[longint];
+  bit rst_low_at[longint];
   bit areset_low_seen[longint];
   bit areset_low_1;
   bit areset_low_2;
@@ -320,8 +333,10 @@ module stq_tb;
   end
 
   initial begin
-    rst_n = 0;
-    aresetn = 0;
+    rst_n_drive = 0;
+    aresetn_drive = 0;
+    rst_pulse = 0;
+    areset_pulse = 0;
     scan_en = 0;
     scan_mode = 0;
     scan_in = 0;
@@ -393,6 +408,7 @@ module stq_tb;
     d_rready = 0;
     axi_writes_open = 0;
     axi_reads_open = 0;
+    axi_toggles = 0;
     axi_abandon = 0;
     b_seen = 0;
     r_seen = 0;
@@ -401,7 +417,9 @@ module stq_tb;
     read_held = 0;
     idle_from = 0;
     rst_fell = 0;
+    areset_fell = 0;
     last_core_low = 0;
+    last_axi_low = 0;
     areset_low_1 = 1;
     areset_low_2 = 1;
     areset_active_1 = 1;
@@ -447,7 +465,7 @@ module stq_tb;
 
   task automatic drive_core_domain();
     drive_open = 0;
-    rst_n = d_rst_n;
+    rst_n_drive = d_rst_n;
     scan_mode = d_scan_mode;
     for (int p = 0; p < LOAD_PORTS; p++) begin
       ld_req_valid[p] = d_ld_valid[p];
@@ -538,7 +556,8 @@ module stq_tb;
     model.check();
 
     // transfers at the closing edge
-    model.in_rst_low = !rst_n;
+    model.in_rst_low = !rst_n_drive || pulse_low_at(rst_pulse_from, rst_pulse_to, clk_edge_at + clk_edge_period);
+    model.in_rst_fell = pulse_fell_in(rst_pulse_from, clk_edge_at, clk_edge_at + clk_edge_period);
     model.in_bypass = scan_mode;
     for (int p = 0; p < LOAD_PORTS; p++) begin
       ld_took[p] = ld_req_valid[p] && ld_req_ready[p];
@@ -710,7 +729,7 @@ module stq_tb;
     forever begin
       @(posedge aclk);
       #(aperiod * 0.2);
-      aresetn = d_aresetn;
+      aresetn_drive = d_aresetn;
       s_axi_awvalid = d_awvalid;
       s_axi_awaddr = d_awaddr;
       s_axi_wvalid = d_wvalid;
@@ -727,9 +746,136 @@ module stq_tb;
     end
   end
 
-  // The AXI side sees a core reset at its own edges; a pulse between two samples still counts
+  // Edge times, and each reset port as the aclk edges see it: low at the edge, or fallen since the
+  // edge before, which a pulse between two edges also leaves behind
+  realtime clk_edge_at;
+  realtime clk_edge_period;
+  longint clk_edge_number;
+  realtime aclk_edge_at;
+  realtime aclk_edge_period;
+  longint aclk_edge_number;
+
+  initial begin
+    clk_edge_at = 0.0;
+    clk_edge_period = 1.0;
+    clk_edge_number = 0;
+    aclk_edge_at = 0.0;
+    aclk_edge_period = 1.0;
+    aclk_edge_number = 0;
+  end
+
   always @(negedge rst_n)
     rst_fell = 1;
+
+  always @(negedge aresetn)
+    areset_fell = 1;
+
+  always @(posedge clk) begin
+    clk_edge_period = $realtime - clk_edge_at;
+    clk_edge_at = $realtime;
+    clk_edge_number = cycle;
+  end
+
+  always @(posedge aclk) begin
+    aclk_edge_period = $realtime - aclk_edge_at;
+    aclk_edge_at = $realtime;
+    aclk_edge_number = acycle;
+    if (!rst_n || rst_fell) begin
+      rst_low_seen[acycle] = 1;
+      last_core_low = acycle;
+    end
+    if (!rst_n)
+      rst_low_at[acycle] = 1;
+    rst_fell = 0;
+    if (!aresetn || areset_fell) begin
+      areset_low_seen[acycle] = 1;
+      last_axi_low = acycle;
+    end
+    areset_fell = 0;
+
+    // either reset returns the request line to its reset level
+    if (rst_low_seen.exists(acycle) || areset_low_seen.exists(acycle))
+      axi_toggles = 0;
+  end
+
+  function automatic realtime aclk_edge_time(longint edge_number);
+    return aclk_edge_at + real'(edge_number - aclk_edge_number) * aclk_edge_period;
+  endfunction
+
+  // Planned pulses. Samples come a tenth of a period before their edge, so they read the plan to
+  // count a fall or a rise that comes between the sample and the edge.
+  realtime rst_pulse_from = -1.0;
+  realtime rst_pulse_to = -1.0;
+  realtime areset_pulse_from = -1.0;
+  realtime areset_pulse_to = -1.0;
+  longint areset_fall_clk_edge;
+
+  function automatic bit pulse_low_at(realtime from_time, realtime to_time, realtime at);
+    return from_time >= 0.0 && from_time < at && at < to_time;
+  endfunction
+
+  function automatic bit pulse_fell_in(realtime from_time, realtime after, realtime up_to);
+    return from_time >= 0.0 && from_time > after && from_time < up_to;
+  endfunction
+
+  function automatic realtime on_ps(realtime t);
+    return real'($rtoi(t * 1000.0 + 0.5)) / 1000.0;
+  endfunction
+
+  function automatic realtime edge_distance(realtime t, realtime edge_at, realtime edge_period);
+    realtime phase;
+    phase = t - edge_at;
+    phase = phase - edge_period * $floor(phase / edge_period);
+    return phase < edge_period - phase ? phase : edge_period - phase;
+  endfunction
+
+  // Keep a planned time 8 ps or more from every rising edge of both clocks, so that no edge shares
+  // its time step with the pulse
+  function automatic realtime clear_of_edges(realtime t);
+    realtime r;
+    r = on_ps(t);
+    for (int k = 0; k < 8; k++)
+      if (edge_distance(r, clk_edge_at, clk_edge_period) < 0.008
+          || edge_distance(r, aclk_edge_at, aclk_edge_period) < 0.008)
+        r = on_ps(r + 0.009);
+    return r;
+  endfunction
+
+  // Both are planned before the pulse starts. A pulse on aresetn also resets the AXI master.
+  task automatic pulse_rst_n(realtime fall_at, realtime width);
+    realtime rise_at;
+    fall_at = clear_of_edges(fall_at);
+    rise_at = clear_of_edges(fall_at + width);
+    if (fall_at < $realtime + period)
+      fail($sformatf("rst_n pulse at %.3f ns planned too late", fall_at));
+    rst_pulse_from = fall_at;
+    rst_pulse_to = rise_at;
+    #(fall_at - $realtime);
+    rst_pulse = 1;
+    #(rise_at - fall_at);
+    rst_pulse = 0;
+  endtask
+
+  task automatic pulse_aresetn(realtime fall_at, realtime width);
+    realtime rise_at;
+    fall_at = clear_of_edges(fall_at);
+    rise_at = clear_of_edges(fall_at + width);
+    if (fall_at < $realtime + aperiod)
+      fail($sformatf("aresetn pulse at %.3f ns planned too late", fall_at));
+    areset_pulse_from = fall_at;
+    areset_pulse_to = rise_at;
+    #(fall_at - $realtime);
+    areset_pulse = 1;
+    areset_fall_clk_edge = clk_edge_number;
+    axi_abandon = 1;
+    d_awvalid = 0;
+    d_wvalid = 0;
+    d_arvalid = 0;
+    d_bready = 0;
+    d_rready = 0;
+    #(rise_at - fall_at);
+    areset_pulse = 0;
+  endtask
 
   function automatic bit core_reset_seen(longint edge_number);
     return edge_number >= 1 && rst_low_seen.exists(edge_number);
@@ -741,6 +887,8 @@ module stq_tb;
 
   task automatic sample_axi();
     bit active;
+    bit low;
+    bit fell;
     if (areset_active_1 && acycle > 2) begin
       if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
         fail("AXI ready or response valid during aresetn");
@@ -757,16 +905,11 @@ module stq_tb;
       if (r_seen && !r_done && (!s_axi_rvalid || s_axi_rresp != r_resp || s_axi_rdata != r_data))
         fail("s_axi_rvalid, s_axi_rresp or s_axi_rdata changed before the R transfer");
     end
-    if (!rst_n || rst_fell) begin
-      rst_low_seen[acycle] = 1;
-      last_core_low = acycle;
-    end
-    rst_fell = 0;
-    if (!aresetn)
-      areset_low_seen[acycle] = 1;
-    active = !aresetn || areset_low_1 || areset_low_2;
-    areset_low_2 = areset_low_1;
-    areset_low_1 = !aresetn;
+    low = !aresetn_drive || pulse_low_at(areset_pulse_from, areset_pulse_to, aclk_edge_at + aclk_edge_period);
+    fell = pulse_fell_in(areset_pulse_from, aclk_edge_at, aclk_edge_at + aclk_edge_period);
+    active = low || fell || areset_low_1 || areset_low_2;
+    areset_low_2 = areset_low_1 || fell;
+    areset_low_1 = low;
     areset_active_1 = active;
     aw_done = !active && s_axi_awvalid && s_axi_awready;
     w_done = !active && s_axi_wvalid && s_axi_wready;
@@ -803,27 +946,37 @@ module stq_tb;
     slave_busy = write_held || read_held;
   endtask
 
+  function automatic bit core_reset_between(longint first, longint last);
+    for (longint c = first; c <= last; c++)
+      if (core_reset_seen(c))
+        return 1;
+    return 0;
+  endfunction
+
   // What a core or AXI reset allows for an access whose last handshake is at aclk edge h and whose
-  // response is first presented in aclk cycle v: 0 OKAY, 1 either, 2 SLVERR
+  // response is first presented in aclk cycle v: 0 OKAY, 1 either, 2 SLVERR. The slave learns of
+  // a core reset at the first aclk edge after rst_n falls, and a response that it presents at that
+  // edge stands, so a reset seen in cycle v-1 or v allows either.
   function automatic int reset_rule(longint h, longint v);
     int rule;
-    longint last_low;
+    longint q;
     rule = 0;
-    for (longint c = h + 1; c < v; c++)
-      if (core_reset_seen(c))
-        return 2;
-    if (core_reset_seen(v))
+    if (core_reset_between(h + 1, v - 2))
+      return 2;
+    if (core_reset_seen(v - 1) || core_reset_seen(v))
       rule = 1;
-    last_low = -1;
+
+    // Q samples rst_n high again; after a pulse between two edges that is the edge that saw it
+    q = -1;
     for (longint c = h; c >= h - 8; c--)
       if (core_reset_seen(c)) begin
-        last_low = c;
+        q = rst_low_at.exists(c) ? c + 1 : c;
         break;
       end
-    if (last_low >= 0) begin
-      if (h <= last_low + 2)
+    if (q >= 0) begin
+      if (h <= q + 1)
         return 2;
-      if (h <= last_low + 4)
+      if (h <= q + 3)
         rule = 1;
     end
     for (longint c = h - 1; c >= h - 4; c--)
@@ -857,6 +1010,12 @@ module stq_tb;
       fail($sformatf("%s of %h with handshake at aclk edge %0d answered OKAY across a core reset", what, addr, h));
     if (rule == 0 && resp != RESP_OKAY)
       fail($sformatf("%s of %h with handshake at aclk edge %0d answered SLVERR outside any reset", what, addr, h));
+    if (resp == RESP_OKAY)
+      axi_toggles++;
+
+    // A write that acted before a core reset was cleared by it
+    if (!is_read)
+      return resp == RESP_OKAY && rule != 2 && !core_reset_between(h + 1, acycle);
     return resp == RESP_OKAY && !core_reset_seen(v) && rule != 2;
   endfunction
 
@@ -1242,8 +1401,17 @@ module stq_tb;
     settle(why);
   endtask
 
+  // Each test starts from a fresh core and the default drive, whatever ran before it in the run
   task automatic start(string why);
     longint edge_r;
+    core = new();
+    dr_log.delete();
+    d_dr_ready = 1;
+    d_scan_mode = 0;
+    for (int p = 0; p < LOAD_PORTS; p++)
+      d_ld_rsp_ready[p] = 1;
+    for (int p = 0; p < STORE_PORTS; p++)
+      d_st_rsp_ready[p] = 1;
     d_aresetn = 0;
     core_reset(4, edge_r);
     d_aresetn = 1;
@@ -2911,21 +3079,564 @@ module stq_tb;
     settle("wrap arbitration");
   endtask
 
-  initial begin
-    test = "random";
-    seed = 1;
-    void'($value$plusargs("test=%s", test));
-    if ($value$plusargs("seed=%d", seed))
-      void'($urandom(seed));
-    @(tick);
-    fork
-      begin
-        #(period * (test == "search_count" ? 120000.0 : 60000.0));
-        $display("BENCH FAIL watchdog: test %s still running at cycle %0d", test, cycle);
-        $finish;
+  // Scripted AXI accesses. Each channel is offered from a given aclk cycle and each response is
+  // taken from a given cycle, or a given number of cycles after it is first presented.
+  typedef struct {
+    logic [11:0] addr;
+    logic [31:0] wdata;
+    longint addr_at;
+    longint data_at;
+    longint ready_at;
+    int ready_after;
+    longint addr_edge;
+    longint data_edge;
+    longint h;
+    longint v;
+    longint from_cycle;
+    bit answered;
+    bit acted;
+    logic [1:0] resp;
+    logic [31:0] rdata;
+  } access_t;
+
+  function automatic access_t new_access(logic [11:0] addr, logic [31:0] wdata, longint addr_at, longint data_at);
+    access_t a;
+    a.addr = addr;
+    a.wdata = wdata;
+    a.addr_at = addr_at;
+    a.data_at = data_at;
+    a.ready_at = 0;
+    a.ready_after = -1;
+    a.addr_edge = -1;
+    a.data_edge = -1;
+    a.h = -1;
+    a.v = -1;
+    a.from_cycle = -1;
+    a.answered = 0;
+    a.acted = 0;
+    a.resp = 2'bxx;
+    a.rdata = 'x;
+    return a;
+  endfunction
+
+  function automatic bit response_ready(access_t a, longint at);
+    if (a.ready_after >= 0)
+      return a.v >= 0 && at >= a.v + a.ready_after;
+    return at >= a.ready_at;
+  endfunction
+
+  // Runs a write, a read or both until they are answered, or until aresetn abandons them. Called
+  // at an aclk sample; the first cycle driven is the next one. Judged responses feed the model.
+  task automatic axi_script(inout access_t w, inout access_t r, input bit use_write, input bit use_read,
+                            input bit judge = 1);
+    bit write_open;
+    bit read_open;
+    int waited;
+    write_open = use_write;
+    read_open = use_read;
+    if (use_write)
+      axi_writes_open++;
+    if (use_read)
+      axi_reads_open++;
+    waited = 0;
+    while ((write_open || read_open) && waited < 300) begin
+      if (write_open) begin
+        if (w.addr_edge < 0 && acycle + 1 >= w.addr_at) begin
+          d_awaddr = w.addr;
+          d_awvalid = 1;
+        end
+        if (w.data_edge < 0 && acycle + 1 >= w.data_at) begin
+          d_wdata = w.wdata;
+          d_wstrb = 4'hF;
+          d_wvalid = 1;
+        end
+        d_bready = w.h >= 0 && response_ready(w, acycle + 1);
       end
+      if (read_open) begin
+        if (r.addr_edge < 0 && acycle + 1 >= r.addr_at) begin
+          d_araddr = r.addr;
+          d_arvalid = 1;
+        end
+        d_rready = r.h >= 0 && response_ready(r, acycle + 1);
+      end
+      @(atick);
+      waited++;
+      if (axi_abandon)
+        break;
+      if (write_open) begin
+        if (aw_done)
+          w.addr_edge = acycle;
+        if (w_done)
+          w.data_edge = acycle;
+        if (w.h < 0 && w.addr_edge >= 0 && w.data_edge >= 0)
+          w.h = acycle;
+        if (w.h >= 0 && b_seen && w.v < 0)
+          w.v = acycle;
+        if (b_done && w.h >= 0) begin
+          w.answered = 1;
+          w.resp = b_resp;
+          d_bready = 0;
+          write_open = 0;
+        end
+      end
+      if (read_open) begin
+        if (ar_done) begin
+          r.addr_edge = acycle;
+          r.h = acycle;
+          r.from_cycle = cycle;
+        end
+        if (r.h >= 0 && r_seen && r.v < 0)
+          r.v = acycle;
+        if (r_done && r.h >= 0) begin
+          r.answered = 1;
+          r.resp = r_resp;
+          r.rdata = r_data;
+          d_rready = 0;
+          read_open = 0;
+        end
+      end
+    end
+    d_awvalid = 0;
+    d_wvalid = 0;
+    d_arvalid = 0;
+    d_bready = 0;
+    d_rready = 0;
+    if (use_write)
+      axi_writes_open--;
+    if (use_read)
+      axi_reads_open--;
+    if (!axi_abandon && write_open)
+      fail($sformatf("scripted write of %h to %h got no response", w.wdata, w.addr));
+    if (!axi_abandon && read_open)
+      fail($sformatf("scripted read of %h got no response", r.addr));
+    if (!judge && use_write && w.answered && w.resp === RESP_OKAY)
+      axi_toggles++;
+    if (!judge && use_read && r.answered && r.resp === RESP_OKAY)
+      axi_toggles++;
+    if (judge && use_write && w.answered) begin
+      w.acted = judge_response("write", w.addr, w.resp, 0, 0, w.h, w.v);
+      if (w.acted)
+        model.axi_write(w.addr, w.wdata, 4'hF);
+    end
+    if (judge && use_read && r.answered)
+      if (judge_response("read", r.addr, r.resp, r.rdata, 1, r.h, r.v))
+        model.axi_read(r.addr, r.rdata, r.from_cycle, cycle);
+  endtask
+
+  task automatic until_acycle(longint edge_number);
+    while (acycle < edge_number)
+      @(atick);
+  endtask
+
+  // Returns at the clk sample of edge R+2, so that what is put next is taken in cycle R+3
+  task automatic after_core_reset();
+    bit reset_seen;
+    int waited;
+    reset_seen = 0;
+    waited = 0;
+    while (!(reset_seen && !model.active) && waited < 600) begin
+      @(tick);
+      reset_seen = reset_seen || model.active;
+      waited++;
+    end
+    if (waited >= 600)
+      fail("the core domain did not go through a reset");
+  endtask
+
+  // Accesses after a reset wait until the slave takes them normally again
+  task automatic after_axi_resets();
+    until_acycle((last_core_low > last_axi_low ? last_core_low : last_axi_low) + 6);
+  endtask
+
+  // Makes the number of requests since the last reset of the crossing even, with reads of ID
+  task automatic even_toggles();
+    logic [31:0] data;
+    logic [1:0] resp;
+    if (axi_toggles % 2 == 1)
+      axi_read(REG_ID, data, resp);
+  endtask
+
+  // A store taken in the cycle after an older store's commit, with its seq 512 to 911 past the
+  // committed one's, is younger than it. Loads after both must forward the new store, and a second
+  // commit of the old number in that cycle matches nothing.
+  task automatic commit_age_case(logic [9:0] c, int gap, int p, int delay, bit again);
+    logic [44:0] a;
+    logic [63:0] old_data;
+    logic [63:0] new_data;
+    logic [9:0] y;
+    longint x;
+    longint taken_c;
+    longint taken_y;
+    longint l0;
+    longint l2;
+    string why;
+
+    a = {43'h5_2000 + 43'(gap), 2'(gap % BANKS)};
+    y = c + 10'(gap);
+    old_data = {16'hC0DE, 6'd0, c, 32'(gap)};
+    new_data = {16'hFEED, 6'd0, y, 32'(gap)};
+    why = $sformatf("store %0d on st%0d in X+%0d after the commit of %0d on st%0d", y, 1 - p, delay, c, p);
+    if (again)
+      why = {why, ", committed twice"};
+
+    d_dr_ready = 0;
+    x = cycle + 4;
+    for (longint t = x - 3; t <= x + 9; t++) begin
+      if (t == x - 3) begin
+        d_take = 1;
+        taken_c = put_store(p, a, 8'hFF, old_data, c);
+      end
+      if (t == x)
+        put_commit(0, c);
+      if (t == x + 1 && again)
+        put_commit(0, c);
+      if (t == x + delay) begin
+        d_take = 1;
+        taken_y = put_store(1 - p, a, 8'hFF, new_data, y);
+      end
+      if (t == x + 4)
+        l0 = put_load(0, a, 8'hFF, y + 10'd3);
+      if (t == x + 5)
+        put_commit(0, y);
+      if (t == x + 9)
+        l2 = put_load(2, a, 8'h0F, y + 10'd5);
+      next();
+    end
+
+    expect_store(p, taken_c, ST_WRITTEN, why);
+    expect_store(1 - p, taken_y, ST_WRITTEN, why);
+    expect_load(0, l0, LD_FWD, new_data, {why, ", load before the new commit"});
+    expect_load(2, l2, LD_FWD, new_data, {why, ", load after both commits"});
+    if (again) begin
+      expect_reg(REG_ERR, 32'h1 << ERR_UNMATCHED_COMMIT);
+      write_reg(REG_ERR, 32'h1 << ERR_UNMATCHED_COMMIT);
+    end
+
+    // commit order on the drain, each store once
+    dr_log.delete();
+    d_dr_ready = 1;
+    expect_drain(a, old_data, 0, why);
+    expect_drain(a, new_data, 0, why);
+    settle(why);
+    if (dr_log.size() != 0)
+      fail($sformatf("%s: %0d more drains after the two stores", why, dr_log.size()));
+  endtask
+
+  task automatic test_commit_age();
+    int gaps[13] = '{512, 513, 514, 547, 600, 655, 700, 768, 800, 850, 900, 910, 911};
+    int n;
+    start("commit_age");
+    n = 0;
+    foreach (gaps[k])
+      for (int delay = 1; delay <= 3; delay++)
+        for (int p = 0; p < STORE_PORTS; p++) begin
+          commit_age_case(10'(37 * n + 11), gaps[k], p, delay, 0);
+          n++;
+        end
+    for (int k = 0; k < 4; k++)
+      for (int p = 0; p < STORE_PORTS; p++) begin
+        commit_age_case(10'(37 * n + 11), gaps[3 * k], p, 1, 1);
+        n++;
+      end
+  endtask
+
+  // Register accesses that wait in the slave, taken or answered, while a core reset comes
+  task automatic test_csr_wait();
+    access_t w;
+    access_t r;
+    longint o;
+    longint q;
+    realtime rise;
+
+    start("csr_wait");
+
+    // A read taken at edge 25 and a CTRL write taken at 26 behind it. rst_n falls 0 to 3 edges
+    // after the write's handshakes, and the master holds R until edge 36.
+    for (int k = 0; k <= 3; k++) begin
+      @(atick);
+      o = acycle;
+      r = new_access(REG_CNT_SEARCH, 0, o + 25, 0);
+      r.ready_at = o + 36;
+      w = new_access(REG_CTRL, 32'h1, o + 26, o + 26);
+      fork
+        pulse_rst_n(aclk_edge_time(o + 26 + k) + 0.45 * aclk_edge_period, 3.0 * period);
+        axi_script(w, r, 1, 1);
+      join
+      if (w.h != o + 26 || r.h != o + 25)
+        $display("note: read taken at edge %0d and write at %0d, not 25 and 26", r.h - o, w.h - o);
+      if (w.resp !== RESP_SLVERR || (k == 0 && r.resp !== RESP_SLVERR))
+        fail($sformatf("rst_n fell %0d edges after the write: write answered %0d and read %0d", k, w.resp, r.resp));
+      after_axi_resets();
+      expect_reg(REG_CTRL, 0);
+    end
+
+    // A CTRL write and a read taken at one edge. B is held for 2 to 13 cycles and rst_n falls in
+    // the cycle after B is first presented, so the read starts after the reset.
+    for (int n = 2; n <= 13; n++) begin
+      @(atick);
+      o = acycle;
+      w = new_access(REG_CTRL, 32'h1, o + 2, o + 2);
+      w.ready_after = n;
+      r = new_access(REG_CTRL, 0, o + 2, 0);
+      fork
+        begin
+          while (!b_seen)
+            @(atick);
+          pulse_rst_n(aclk_edge_time(acycle) + 0.45 * aclk_edge_period, 3.0 * period);
+        end
+        axi_script(w, r, 1, 1);
+      join
+      if (r.resp !== RESP_SLVERR)
+        fail($sformatf("read served after a B held %0d cycles across a core reset answered %0d", n, r.resp));
+      after_axi_resets();
+      expect_reg(REG_CTRL, 0);
+    end
+
+    // A CTRL write and a read of CTRL with all handshakes at Q+1, then a read at Q and an ERR
+    // write whose W comes at Q+1 after ERR.unmatched_commit is raised again, then a write whose AW
+    // came before the reset and whose W comes at Q+4 or later. The rise moves against both clocks.
+    for (int i = 0; i < 8; i++) begin
+      for (int part = 0; part < 3; part++) begin
+        @(atick);
+        o = acycle;
+        q = o + 8;
+        rise = aclk_edge_time(q) - (0.15 + 0.1 * i) * aclk_edge_period;
+        case (part)
+          0: begin
+            w = new_access(REG_CTRL, 32'h1, q + 1, q + 1);
+            r = new_access(REG_CTRL, 0, q + 1, 0);
+          end
+          1: begin
+            w = new_access(REG_ERR, 32'hF, q, q + 1);
+            r = new_access(REG_ERR, 0, q, 0);
+          end
+          default: begin
+            w = new_access(REG_CTRL, 32'h1, o + 2, q + 4 + i % 3);
+          end
+        endcase
+        fork
+          pulse_rst_n(rise - (2.5 + 0.25 * i) * period, (2.5 + 0.25 * i) * period);
+          begin
+            if (part == 1) begin
+              after_core_reset();
+              put_commit(0, 10'd999);
+              next();
+            end
+          end
+          axi_script(w, r, 1, part < 2);
+        join
+        if (!rst_low_at.exists(q - 1) || rst_low_seen.exists(q))
+          fail($sformatf("rst_n rise planned before aclk edge %0d not seen there", q));
+        case (part)
+          0: if (w.resp !== RESP_SLVERR || r.resp !== RESP_SLVERR || r.rdata !== 0)
+            fail($sformatf("CTRL write and read at Q+1 answered %0d and %0d with data %h", w.resp, r.resp, r.rdata));
+          1: if (w.resp !== RESP_SLVERR || r.resp !== RESP_SLVERR)
+            fail($sformatf("ERR read at Q and write with W at Q+1 answered %0d and %0d", r.resp, w.resp));
+          default: if (w.resp !== RESP_OKAY)
+            fail($sformatf("CTRL write with AW before the reset and W at Q+%0d answered %0d", 4 + i % 3, w.resp));
+        endcase
+        after_axi_resets();
+        case (part)
+          0: expect_reg(REG_CTRL, 0);
+          1: begin
+            expect_reg(REG_ERR, 32'h1 << ERR_UNMATCHED_COMMIT);
+            write_reg(REG_ERR, 32'hF);
+          end
+          default: begin
+            expect_reg(REG_CTRL, 1);
+            write_reg(REG_CTRL, 0);
+          end
+        endcase
+      end
+    end
+    settle("csr_wait");
+  endtask
+
+  // rst_n pulses swept in steps of about 100 ps: shorter than a clk period and then 1 to 3 periods
+  // long over two aclk periods around the handshake of a CTRL or ERR write, and then of mixed
+  // lengths over the four aclk periods in which the write acts and is answered
+  task automatic test_reset_pulse();
+    access_t w;
+    access_t r;
+    longint h;
+    realtime offset;
+    realtime width;
+    bit to_err;
+
+    start("reset_pulse");
+    for (int pass = 0; pass < 3; pass++)
+      for (int i = 0; i < (pass < 2 ? 48 : 94); i++) begin
+        @(atick);
+        h = acycle + 3;
+        offset = (pass < 2 ? -1.0 + real'(i) / 24.0 : 1.0 + real'(i) / 23.5) * aclk_edge_period;
+        case (pass)
+          0: width = (0.2 + 0.1 * (i % 8)) * period;
+          1: width = (1.0 + 0.25 * (i % 9)) * period;
+          default: width = (0.3 + 0.3 * (i % 10)) * period;
+        endcase
+        to_err = i % 2;
+        w = new_access(to_err ? REG_ERR : REG_CTRL, to_err ? 32'hF : 32'h1, h, h);
+        fork
+          pulse_rst_n(aclk_edge_time(h) + offset, width);
+          axi_script(w, r, 1, 0);
+          begin
+            after_core_reset();
+            if (to_err)
+              put_commit(0, 10'd999);
+            next();
+          end
+        join
+        if (!w.answered)
+          fail($sformatf("write with a reset pulse %.3f ns from its handshake edge not answered", offset));
+        after_axi_resets();
+        expect_reg(REG_CTRL, 0);
+        if (to_err) begin
+          expect_reg(REG_ERR, 32'h1 << ERR_UNMATCHED_COMMIT);
+          write_reg(REG_ERR, 32'hF);
+        end
+      end
+    settle("reset_pulse");
+  endtask
+
+  // Loads that forward from one store in every cycle show fwd_disable as the core sees it
+  bit load_stream_on;
+
+  task automatic load_stream(logic [44:0] a, logic [9:0] seq);
+    while (load_stream_on) begin
+      void'(put_load(0, a, 8'hFF, seq));
+      next();
+    end
+  endtask
+
+  // Short aresetn pulses. First across a CTRL write in flight, an odd request since the last reset
+  // of the crossing: it acts by the second clk edge after the fall or never, and
+  // ERR.unmatched_commit, raised after the last ERR write, survives. Then after an odd number of
+  // completed requests, the last a CTRL write that arms perr_inject, which a store then takes, or
+  // an ERR write followed by an error. The request line falls back to 0 in the reset, and the core
+  // half must not take that for the last request once more.
+  task automatic test_axi_pulse();
+    access_t w;
+    access_t r;
+    logic [44:0] a;
+    logic [1:0] shown;
+    longint h;
+    longint second_edge;
+    longint last_load;
+    bit ctrl_old;
+    bit ctrl_new;
+    bit value;
+    realtime width;
+
+    start("axi_pulse");
+    a = {43'h5_8000, 2'd3};
+    d_take = 1;
+    void'(put_store(1, a, 8'hFF, 64'hABCD_0123_4567_89EF, 10'd5));
+    next();
+    idle(3);
+    load_stream_on = 1;
+    fork
+      load_stream(a, 10'd20);
     join_none
-    case (test)
+
+    ctrl_old = 0;
+    for (int i = 0; i < 72; i++) begin
+      write_reg(REG_ERR, 32'h1 << ERR_UNMATCHED_COMMIT);
+      put_commit(0, 10'd999);
+      next();
+      even_toggles();
+      @(atick);
+      h = acycle + 3;
+      value = !ctrl_old;
+      width = (i % 4 == 3 ? 1.5 : 0.3 + 0.2 * (i % 3)) * aclk_edge_period;
+      model.fwd_unsure = 1;
+      w = new_access(REG_CTRL, 32'(value), h, h);
+      fork
+        pulse_aresetn(aclk_edge_time(h) + (-0.25 + real'(i) / 24.0) * aclk_edge_period, width);
+        axi_script(w, r, 1, 0);
+      join
+      second_edge = areset_fall_clk_edge + 2;
+      axi_abandon = 0;
+      after_axi_resets();
+
+      r = new_access(REG_CTRL, 0, acycle + 1, 0);
+      axi_script(w, r, 0, 1, 0);
+      if (r.resp !== RESP_OKAY)
+        fail($sformatf("CTRL read after aresetn answered %0d", r.resp));
+      ctrl_new = r.rdata[0];
+      if (w.answered && w.resp === RESP_OKAY && ctrl_new != value)
+        fail("CTRL write answered OKAY before aresetn did not act");
+
+      // loads taken from the third clk edge after the fall on all see the final value
+      idle(1);
+      last_load = cycle;
+      idle(10);
+      shown = ctrl_new ? LD_REPLAY_PARTIAL : LD_FWD;
+      for (longint t = second_edge + 1; t <= last_load; t++)
+        if (ld_log.exists(log_key(0, t)) && ld_log[log_key(0, t)].status != shown) begin
+          fail($sformatf("load taken %0d clk edges after aresetn fell saw fwd_disable %0d, but CTRL reads %0d",
+                         t - second_edge + 2, !ctrl_new, ctrl_new));
+          break;
+        end
+      model.ctrl[CTRL_FWD_DISABLE] = ctrl_new;
+      model.fwd_unsure = 0;
+      ctrl_old = ctrl_new;
+      expect_reg(REG_ERR, 32'h1 << ERR_UNMATCHED_COMMIT);
+    end
+    load_stream_on = 0;
+    idle(12);
+    write_reg(REG_CTRL, 0);
+    write_reg(REG_ERR, 32'hF);
+    put_flush(10'd5);
+    next();
+    settle("aresetn across a CTRL write");
+
+    for (int i = 0; i < 48; i++) begin
+      bit arm;
+      longint t;
+      arm = i % 2 == 0;
+      even_toggles();
+      if (arm) begin
+        write_reg(REG_CTRL, 32'h1 << CTRL_PERR_INJECT);
+        d_take = 1;
+        t = put_store(0, a, 8'hFF, 64'hBAD0 + 64'(i), 10'd60);
+        next();
+        expect_store(0, t, ST_WRITTEN, "store that takes perr_inject");
+        put_flush(10'd60);
+        next();
+      end else begin
+        write_reg(REG_ERR, 32'h1 << ERR_UNMATCHED_COMMIT);
+        put_commit(0, 10'd999);
+        next();
+      end
+      idle(6);
+      @(atick);
+      width = (i % 4 == 3 ? 1.5 : 0.3 + 0.2 * (i % 3)) * aclk_edge_period;
+      pulse_aresetn(aclk_edge_time(acycle + 2) + real'(i) / 24.0 * aclk_edge_period, width);
+      axi_abandon = 0;
+      after_axi_resets();
+      if (arm) begin
+        expect_reg(REG_CTRL, 0);
+        d_take = 1;
+        t = put_store(1, a, 8'hFF, 64'h600D + 64'(i), 10'd70);
+        next();
+        idle(2);
+        t = put_load(2, a, 8'hFF, 10'd75);
+        next();
+        expect_load(2, t, LD_FWD, 64'h600D + 64'(i), "store after aresetn");
+        put_flush(10'd70);
+        next();
+      end else begin
+        expect_reg(REG_ERR, 32'h1 << ERR_UNMATCHED_COMMIT);
+      end
+      settle($sformatf("aresetn %0d after the last access", i));
+    end
+    write_reg(REG_ERR, 32'hF);
+    expect_reg(REG_ERR, 0);
+  endtask
+
+  task automatic run_test(string name);
+    test = name;
+    case (name)
       "random": test_random(0);
       "backpressure": test_random(1);
       "workload": test_workload();
@@ -2946,20 +3657,52 @@ module stq_tb;
       "axi_reset": test_axi_reset();
       "wrap": test_wrap();
       "parity": test_parity();
+      "commit_age": test_commit_age();
+      "csr_wait": test_csr_wait();
+      "reset_pulse": test_reset_pulse();
+      "axi_pulse": test_axi_pulse();
       "search_count": begin
-        start(test);
+        start(name);
         test_search_count();
       end
       "stalled_load", "flush_retry", "split_credit": begin
-        start(test);
-        case (test)
+        start(name);
+        case (name)
           "stalled_load": test_stalled_load();
           "flush_retry": test_flush_retry();
           default: test_split_credit();
         endcase
       end
-      default: fail($sformatf("unknown test %s", test));
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // +test takes one name or several joined by commas, run one after the other
+  initial begin
+    string tests[$];
+    string list;
+    int from;
+    list = "random";
+    seed = 1;
+    void'($value$plusargs("test=%s", list));
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    from = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        tests.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    @(tick);
+    fork
+      begin
+        #(period * (list == "search_count" ? 120000.0 : 60000.0 * tests.size()));
+        $display("BENCH FAIL watchdog: test %s still running at cycle %0d", test, cycle);
+        $finish;
+      end
+    join_none
+    foreach (tests[k])
+      run_test(tests[k]);
     finish();
   end
 
