@@ -27,17 +27,23 @@ model = ["model/fakeregfile_32x46.sv"]
 [power]
 workload = "test=workload"
 
-# Counter test and crossing check
+# Counter test and crossing checks
 # CNT_SEARCH reaches bit 18 only after 2^18 searches (about 87,600 cycles), and every run of the design's bench is
-# repeated on both gate netlists from four starts, so this run is a bench of its own. The same bench binds a check
-# to the register slice that the request fields stay as launched until the acknowledge returns. The gate netlists
-# and the mutated design have no stq_csr instance, so there it prints that it was skipped.
+# repeated on both gate netlists from four starts, so this run is a bench of its own. The same bench binds two checks
+# to the register slice: the request fields stay as launched until the acknowledge returns, and the copy of each
+# reset in the other clock's half changes only at that clock's rising edges. The reset runs give them resets that
+# fall between edges. The gate netlists and the mutated design have no stq_csr instance, so there each check prints
+# that it was skipped.
 [[extra_bench]]
 top = "stq_tb"
-files = ["model/stq_ref_pkg.sv", "tb/stq_core_pkg.sv", "tb/stq_tb.sv", "tb/stq_crossing_check.sv"]
+files = [
+    "model/stq_ref_pkg.sv", "tb/stq_core_pkg.sv", "tb/stq_tb.sv", "tb/stq_crossing_check.sv",
+    "tb/stq_reset_copy_check.sv",
+]
 plusargs = [
     "+test=search_count", "+test=random +seed=1", "+test=backpressure +seed=2", "+test=parity",
-    "+test=csr_reset", "+test=core_reset", "+test=axi_reset",
+    "+test=csr_reset", "+test=core_reset", "+test=axi_reset", "+test=csr_wait", "+test=reset_pulse",
+    "+test=axi_pulse",
 ]
 
 # Scan that the flow stitches

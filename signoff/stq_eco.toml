@@ -62,13 +62,17 @@ model = ["model/fakeregfile_32x46.sv"]
 [power]
 workload = "test=workload"
 
-# Counter test and crossing check, as for the stock level
+# Counter test and crossing checks, as for the stock level
 [[extra_bench]]
 top = "stq_tb"
-files = ["model/stq_ref_pkg.sv", "tb/stq_core_pkg.sv", "tb/stq_tb.sv", "tb/stq_crossing_check.sv"]
+files = [
+    "model/stq_ref_pkg.sv", "tb/stq_core_pkg.sv", "tb/stq_tb.sv", "tb/stq_crossing_check.sv",
+    "tb/stq_reset_copy_check.sv",
+]
 plusargs = [
     "+test=search_count", "+test=random +seed=1", "+test=backpressure +seed=2", "+test=parity",
-    "+test=csr_reset", "+test=core_reset", "+test=axi_reset",
+    "+test=csr_reset", "+test=core_reset", "+test=axi_reset", "+test=csr_wait", "+test=reset_pulse",
+    "+test=axi_pulse",
 ]
 
 # Scan that the flow stitches
