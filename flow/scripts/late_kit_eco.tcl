@@ -277,19 +277,14 @@ write_timing $report "after the replacements, their new nets without parasitics"
 set setup_margin 45
 set hold_margin 12
 
-# Slew and capacitance repair may only buffer a stock cell's net, not size the cell. A bank flop sized from
-# SDFHx1 to SDFHx2 found no room in its row and moved (flow-6), which the frozen placement forbids.
-set stock_cells {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend stock_cells $inst
-    }
-}
+# Slew and capacitance repair may not size a flop, latch or clock gate. A bank flop sized from SDFHx1 to
+# SDFHx2 found no room in its row and moved (flow-6), which the frozen placement forbids, and a dont_touch
+# on the stock cells stops the repair at the first net that it buffers (RSZ-3006).
+set sequential_masters [get_lib_cells {*/DFF* */SDF* */DHL* */DLL* */ICG*}]
+set_dont_use $sequential_masters
 repair_design_rules -slew_margin 20 -cap_margin 10
-foreach inst $stock_cells {
-    $inst setDoNotTouch 0
-}
+unset_dont_use $sequential_masters
+set_dont_use [concat $dont_use_cells [dict keys $banned]]
 repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap,swap,buffer,clone,split"
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose} message]} {
     if {![string match "*RSZ-0060*" $message]} {
