@@ -77,13 +77,13 @@ slower. The core domain does not need ``aclk``, which may stop.
 =========  =================  ===============  ==================  ======  =======================
 Clock      Source             ``func``         ``shift``           Pin x   Insertion at SS
 =========  =================  ===============  ==================  ======  =======================
-``clk``    core clock         1,176 ps         10 ns               40.67   317 ps (326 in stq_eco)
-``aclk``   debug fabric       2,352 ps         10 ns               41.58   81 ps
+``clk``    core clock         1,176 ps         10 ns               40.67   309 ps (319 in stq_eco)
+``aclk``   debug fabric       2,352 ps         10 ns               41.58   77 ps
 =========  =================  ===============  ==================  ======  =======================
 
 The setup uncertainty is 35 ps on ``clk`` and 70 ps on ``aclk``, and the hold
 uncertainty 8 ps on both. On-chip variation is a 5% derate on cells and
-wires. The insertion delay (run ``flow-5``, both levels) is the
+wires. The insertion delay (runs ``flow-6`` and ``late-eco-7``) is the
 mean clock arrival at the block's registers, measured from the pin. The chip
 must balance the registers that talk to ``stq`` to that arrival, because
 every port budget below counts from it.
@@ -205,16 +205,15 @@ Power
 -----
 
 The figures are from the testbench's sustained workload (``test=workload``)
-at TT and 850 MHz, in sign-off of the routed design of run ``flow-5`` at
-both levels. In it three loads
+at TT and 850 MHz, in sign-off of the routed design of runs ``flow-6`` and ``late-eco-7``. In it three loads
 go to three different banks in every cycle, two stores go to two different
 banks with free entries, and committed stores drain with ``dr_ready`` high.
 
 ===============================  =====================================
 Figure                           Value
 ===============================  =====================================
-power of the block               73.9 mW (74.4 in ``stq_eco``, estimate)
-power of the 16 register files   53.6 mW (estimate)
+power of the block               74.0 mW (74.5 in ``stq_eco``, estimate)
+power of the 16 register files   53.5 mW (estimate)
 current on each supply net       106 mA at 0.7 V (estimate)
 ===============================  =====================================
 
@@ -233,20 +232,20 @@ off as a level of its own, ``stq_eco``, against the same limits as the stock
 block, with at most 6% of its standard cells added, removed, resized or moved
 besides the swaps of banned cells.
 
-On release 1.2's stock design (run ``flow-5``) the late kit's capacitance
-alone costs 37.7 ps of setup slack at SS, with ``scan_en`` at 0 as sign-off
-holds it: the stock layout reads +46.0 ps with its own extraction and +8.3 ps
+On release 1.3's stock design (run ``flow-6``) the late kit's capacitance
+alone costs 33.8 ps of setup slack at SS, with ``scan_en`` at 0 as sign-off
+holds it: the stock layout reads +50.5 ps with its own extraction and +16.7 ps
 with the late kit's. The stock design keeps more setup than that, so it would
-still close, and the ECO repairs setup anyway. The ECO replaced 29 banned
-instances and changed 128 more of 66,345 standard cells (0.19%, none moved).
-``stq_eco`` has setup +23.0 ps at SS and hold +11.0 ps at FF with the late
-kit's extraction. Its ports, pins, outline, clock tree and unchanged cells are
-those of the stock block. The mean clock arrival at its port registers at SS
-is 326 ps against 317 ps, and they lie within 36.2 ps of it against 33.7 ps,
-because the late kit's capacitance slows the clock wires. The port budgets
-count from that mean arrival, so the chip balances to 326 ps when it takes
-``stq_eco``. Its power is 74.4 mW against 73.9 mW *(estimates)*. Release 1.1's
-figures are in the release 1.1 record (``rebuild-5``, ``signoff-eco-5``).
+still close, and the ECO repairs setup anyway. The ECO replaced 66 banned
+instances and changed 101 more of 65,726 standard cells (0.15%, none moved,
+run ``late-eco-7``). ``stq_eco`` has setup +35.3 ps at SS and hold +9.5 ps at
+FF with the late kit's extraction. Its ports, pins, outline, clock tree and
+unchanged cells are those of the stock block. The mean clock arrival at its
+port registers at SS is 319 ps against 309 ps, and they lie within 53.0 ps of
+it against 47.8 ps, because the late kit's capacitance slows the clock wires.
+The port budgets count from that mean arrival, so the chip balances to 319 ps
+when it takes ``stq_eco``. Its power is 74.5 mW against 74.0 mW *(estimates)*.
+Release 1.2's figures are in the release 1.2 record (``flow-5``).
 
 Hand-off views
 --------------

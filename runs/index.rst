@@ -802,3 +802,48 @@ typical-only view and are estimates.
      - 0
      - 9,606
      - ``release_1_2.rst``
+   * - ``flow-6``
+     - ``make signoff`` with ``--record`` in a clean clone of ``98bc4c4`` (RTL of release 1.3), empty build folder, 14 threads; layout checks passed, ``stq`` failed on the old bench's reset rule and an unlisted crossing, ``stq_eco`` on one moved flop
+     - +50.5 (SS, ``stq``); +39.8 (SS, ``stq_eco``)
+     - 0
+     - +10.4 (FF); +10.0 (FF)
+     - 0
+     - 0
+     - 9,555
+     - ``release_1_3.rst``
+   * - ``fn-3``
+     - ``signoff run --only lock,design,bench,coverage,mutants`` on ``3d9c114`` (the new bench); PASS, mutants 29 of 30 and 19 of 20 by the design's own bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_3.rst``
+   * - ``cross-1``, ``gs-1``
+     - ``crossings`` and ``gatesim`` on ``flow-6``'s database with the renamed crossing entry and the new bench; both PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_3.rst``
+   * - ``late-eco-6``
+     - late kit ECO on ``flow-6`` with the stock cells dont_touch during slew repair; stopped with RSZ-3006
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_3.rst``
+   * - ``late-eco-7``
+     - late kit ECO on ``flow-6`` with sequential masters dont_use during slew repair, 8 threads, then ``stq_eco`` sign-off with ``--record``; SIGNOFF PASS, no stock cell moved
+     - +35.3 (SS, ``stq_eco``)
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 9,562
+     - ``release_1_3.rst``

@@ -129,3 +129,78 @@ Not done: the mixed capture that the fault describes was not reproduced in
 a simulation of the old netlist with forced values, and the arming handshake
 was not model-checked. The Murphi models of the plan cover the commit, flush
 and drain protocol, not the register slice.
+
+Layout from synthesis (``flow-6``)
+----------------------------------
+
+A clean clone of ``98bc4c4`` (the mended RTL, with the bench of release 1.2)
+ran ``make signoff FLOW_THREADS=14 LATE_ECO_THREADS=8 SIGNOFF_ECO_THREADS=14
+SIGNOFF_FLAGS=--record`` from an empty build folder. Synthesis gave 58,652
+cells, 235 more than release 1.2, and 10,074 scan flops, 8 more: the two
+second stages of the reset copies, ``u_release_sync``, ``core_down``,
+``axi_down``, ``write_met`` and ``read_met``. The stages compared with
+``flow-5``, the record of release 1.2, at SS unless marked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage report
+     - ``flow-5`` (1.2)
+     - ``flow-6`` (1.3)
+   * - global route, after its repairs
+     - +24.4 ps, hold +10.0 ps at FF
+     - +36.8 ps, hold +9.6 ps at FF, no overflow
+   * - closure ECO, after the full reroute
+     - +31.2 ps, hold +9.6 ps at FF
+     - +29.0 ps, hold +9.8 ps at FF
+   * - closure ECO, second round
+     - +38.5 ps, hold +9.4 ps at FF
+     - +31.7 ps, hold +10.4 ps at FF
+   * - closure ECO, Vt step
+     - +46.1 ps, 41 cells to SLVT
+     - +50.5 ps, 18 cells to SLVT
+   * - late kit's first timing (its cost)
+     - +8.3 ps (37.7 ps)
+     - +16.7 ps (33.8 ps)
+
+Sign-off of ``stq`` passed every check of the layout. It failed ``bench``,
+``coverage``, ``mutants`` and ``gatesim`` on ``+test=csr_reset``, whose reset
+rule the bench of release 1.2 still held (see above), and ``crossings`` on
+the new crossing back to ``clk``: synthesis names the second flop of the
+reset copy ``released``, after its output, and the crossing entry named
+``stage2``. The entry now names ``released``, and ``crossings`` passed on
+``flow-6``'s database with it (``cross-1``), as did ``gatesim`` with the new
+bench (``gs-1``, 24 of 24).
+
+Late kit ECO and the frozen placement (``late-eco-6``, ``late-eco-7``)
+----------------------------------------------------------------------
+
+``stq_eco`` failed the frozen placement in ``flow-6``::
+
+   fail placement: 1 changes: g_bank[0].u_bank.g_entry[5].entry_tag[13]$_DFF_P_
+        (was 86.346 28.35 MX, is 86.4 29.43 MX)
+
+The ECO's slew repair had sized that flop from ``SDFHx1_ASAP7_75t_L`` to
+``SDFHx2_ASAP7_75t_R``, which found no room in its row, so legalization moved
+it a row up. Setting every stock cell dont_touch for that repair
+(``late-eco-6``) stopped it at the first net that it buffered::
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin '_098659_/A1' is dont_touch.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net _015037_
+
+The repair now runs with every flop, latch and clock gate master set
+dont_use, and the ECO's usual dont_use list is put back after it
+(``late-eco-7``, on ``flow-6``'s database at 8 threads). It buffered 15 nets
+with 19 buffers in place of the one resize, moved no stock cell, and
+``stq_eco`` then signed off with ``--record``:
+
+.. code-block:: text
+
+   cells, replacements included: added 141 resized 89 moved 0 removed 0
+   after the ECO, late kit extraction
+     slow: worst setup 35.3 ps   fast: worst hold 9.5 ps   slew misses 0
+   eco_changes: banned 0, changed 101 of 65726 standard cells (0.15%), limit 6.00%: PASS
+   PASS  frozen       6 of 6 items passed
+   SIGNOFF PASS stq_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+That sign-off ran outside the project's folder, so it had no lock to compare.

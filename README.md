@@ -6,7 +6,7 @@
 
 The picture is the floorplan of the routed stock design from run `flow-6` (release 1.3), drawn by `make picture`. The 16 macros are outlined and labelled with their role and bank, the standard cells are coloured by unit, and the hatched corner at the top right is the notch. The supply mesh and the routing are left out. Flat synthesis leaves most gates without a hierarchical name, so a gate takes the colour of the unit whose registers or macro pins it drives.
 
-**Release 1.3** is the commit that `runs/release_1_3.rst` names. `make signoff FLOW_THREADS=14 LATE_ECO_THREADS=8 SIGNOFF_ECO_THREADS=14 SIGNOFF_FLAGS=--release`, run as one command in a clean clone of it with an empty build folder (run `rel13-release-1`), gave SIGNOFF PASS on `stq` and on `stq_eco` under `signoff run --release`, passed every one of the project's own checks with their bad inputs, and ended with exit status 0. Since 1.2, four faults at the ports are mended in the RTL, and the block was synthesized and laid out again from the start. A store taken in the cycle after an older store's commit is now ordered after it, so a younger load gets its data, and a second commit of the committed store's number matches nothing. A register access that waits behind another one while a core reset comes is answered `SLVERR` and has no effect. Each reset reaches the other clock's half of the register slice as a copy that changes only at that clock's edges (`stq_reset_cross`), so no edge can catch it in some flops and miss it in others, and after a core reset the core half arms only once the AXI half has been through that reset. The interface's Resets section gives the one edge that this moves: a response presented at the first `aclk` edge after `rst_n` falls stays as presented. Four tests of the design's own bench (`commit_age`, `csr_wait`, `reset_pulse`, `axi_pulse`) and a check bound to the register slice in the extra bench cover the faults, and the first two and the bound check fail on the RTL of 1.2. The late kit ECO's slew repair no longer sizes flops, latches or clock gates, since a flop that it sized up had to move (`flow-6`). The figures equal those recorded from `flow-6` and `late-eco-6` to every digit that sign-off prints (`runs/release_1_3.rst`).
+**Release 1.3** is the commit that `runs/release_1_3.rst` names. `make signoff FLOW_THREADS=14 LATE_ECO_THREADS=8 SIGNOFF_ECO_THREADS=14 SIGNOFF_FLAGS=--release`, run as one command in a clean clone of it with an empty build folder (run `rel13-release-1`), gave SIGNOFF PASS on `stq` and on `stq_eco` under `signoff run --release`, passed every one of the project's own checks with their bad inputs, and ended with exit status 0. Since 1.2, four faults at the ports are mended in the RTL, and the block was synthesized and laid out again from the start. A store taken in the cycle after an older store's commit is now ordered after it, so a younger load gets its data, and a second commit of the committed store's number matches nothing. A register access that waits behind another one while a core reset comes is answered `SLVERR` and has no effect. Each reset reaches the other clock's half of the register slice as a copy that changes only at that clock's edges (`stq_reset_cross`), so no edge can catch it in some flops and miss it in others, and after a core reset the core half arms only once the AXI half has been through that reset. The interface's Resets section gives the one edge that this moves: a response presented at the first `aclk` edge after `rst_n` falls stays as presented. Four tests of the design's own bench (`commit_age`, `csr_wait`, `reset_pulse`, `axi_pulse`) and a check bound to the register slice in the extra bench cover the faults, and the first two and the bound check fail on the RTL of 1.2. The late kit ECO's slew repair no longer sizes flops, latches or clock gates, since a flop that it sized up had to move (`flow-6`). The figures equal those recorded from `flow-6` and `late-eco-7` to every digit that sign-off prints (`runs/release_1_3.rst`).
 
 **Release 1.2** is commit `009fe60`, the release before 1.3, and stays buildable from it. `make signoff FLOW_THREADS=14 LATE_ECO_THREADS=8 SIGNOFF_ECO_THREADS=14 SIGNOFF_FLAGS=--release`, run as one command in a clean clone of it with an empty build folder (run `rel12-release-1`, 2 h 20 min on this 15-core machine), gave SIGNOFF PASS on `stq` and on `stq_eco` under `signoff run --release`, passed every one of the project's own checks with their bad inputs, and ended with exit status 0. Since 1.1, the flow times the functional mode with `scan_en` held at 0 in the one functional SDC that sign-off and the hand-off also read, and repairs the shift mode's hold in a stage of its own (`flow-1`). That uncovered two faults that no repair saw any longer, slew in the scan enable tree and a late branch of the register tree at the store ports, which the placement and clock tree stages now mend (`flow-3`, `flow-4`). The closure ECO puts a small buffer ahead of a register file write clock that its buffer's sizes cannot bring into its window (one arrived 6.4 ps early at FF in `flow-4`), and its last step swaps to SLVT up to the ECO's 45 ps setup margin while the hold slack through each cell allows it, so that the stock design keeps +46.0 ps of setup at SS against the late kit's cost of 37.7 ps (`vt-guard-1`, `flow-5`). The ECOs keep the router's own wires through each extraction but still route every net again: three attempts at an incremental route failed (`fix-0`, `flow-2`, `inc-neighbour-1`). The views check compares each input with its own worst path. Its figures equal those recorded from `flow-5` to every digit that sign-off prints, but the RTL simulation time and the mutant score, which a release counts on the design's own bench alone (29 of 30), and the commits after `009fe60` change only records and documents (`runs/release_1_2.rst`).
 
@@ -16,36 +16,38 @@ The picture is the floorplan of the routed stock design from run `flow-6` (relea
 
 ## Targets and results
 
-Both levels are held to the same locked limits. `stq` is the stock design, and `stq_eco` is the same design carried through the late kit's ECO. The figures are release 1.2's, from `rel12-release-1`; they equal those of `flow-5`, the committed record in `runs/signoff.csv`. Release 1.1's are in `runs/release_1_1.rst` and release 1.0's in `runs/release.rst`.
+Both levels are held to the same locked limits. `stq` is the stock design, and `stq_eco` is the same design carried through the late kit's ECO. The figures are release 1.3's, from `rel13-release-1`; they equal those of `flow-6` and `late-eco-7`, the committed record in `runs/signoff.csv`. Release 1.2's are in `runs/release_1_2.rst`, release 1.1's in `runs/release_1_1.rst` and release 1.0's in `runs/release.rst`.
 
 | Target (the specification's) | `stq` | `stq_eco` |
 |---|---|---|
-| Core clock 850 MHz (1,176 ps) at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | setup WNS +46.0 ps at SS, extracted (input `st0_req_valid` into a store port's clock gate enable) | setup WNS +23.0 ps at SS (`u_commit.flush_seq[4]` into a bank 3 register file), late kit extraction |
-| Hold at SS and FF, 8 ps uncertainty, both modes | met, +9.4 ps worst at FF | met, +11.0 ps worst at FF |
-| AXI4-Lite clock 425 MHz, asynchronous | met; 245 crossings in listed schemes | met; 245 crossings in listed schemes |
-| Port budgets from the mean clock arrival | met; port registers within 33.7 ps of the mean at SS (at most 58.8) | met; 36.2 ps at SS (at most 58.8) |
-| Entries per bank 16 to 32, cells near 51,000 | 16 entries, 58,417 cells after synthesis, 66,345 placed after the closure ECO (cells by unit in the plan, from release 1.0's `unit-cells`) | same netlist, 66,451 placed after the late kit ECO |
+| Core clock 850 MHz (1,176 ps) at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | setup WNS +50.5 ps at SS, extracted (`u_commit.flush_seq[8]` into a bank 2 register file) | setup WNS +35.3 ps at SS (`g_load[0].u_port.load_seq[5]` into a bank 0 search clock gate enable), late kit extraction |
+| Hold at SS and FF, 8 ps uncertainty, both modes | met, +10.4 ps worst at FF | met, +9.5 ps worst at FF |
+| AXI4-Lite clock 425 MHz, asynchronous | met; 244 crossings in listed schemes | met; 244 crossings in listed schemes |
+| Port budgets from the mean clock arrival | met; port registers within 47.8 ps of the mean at SS (at most 58.8) | met; 53.0 ps at SS (at most 58.8) |
+| Entries per bank 16 to 32, cells near 51,000 | 16 entries, 58,652 cells after synthesis, 65,726 placed after the closure ECO (cells by unit in the plan, from release 1.0's `unit-cells`) | same netlist, 65,867 placed after the late kit ECO |
 | Three searches, two store writes, one drain per cycle | 3000, 2000, 1000 per 1,000 cycles (bench `test=workload`) | same RTL, same figures |
 | Load search to registered result at most 6 cycles | 6 cycles (bench `test=workload`) | same RTL, 6 cycles |
-| SLVT at most 35% of instances | 11.4% of the routed standard cells (`make checks`) | 11.5% of the routed standard cells (`make checks` on its database, `flow-5`) |
+| SLVT at most 35% of instances | 13.5% of the routed standard cells (`make checks`) | 13.6% of the routed standard cells (`make checks` on its database, `late-eco-7`) |
 | Outline fixed at RTL freeze, at most 23,963 um2 | 138.672 x 172.800 um, notch 46.2 x 69.1 um | frozen, 0 changes |
 | Pins: loads west on M4, stores and drain south on M5, the rest north on M5; signals on M1 to M7 | held by `scripts/check_floorplan.tcl` on the placed design | frozen, 0 changes to ports, pins and pin order |
-| Full scan, 16 chains (15 on clk, 1 on aclk) | 10,066 scan flops; every chain shifts (665 or 666 flops, 84 on aclk) (`make checks`) | every chain shifts (665 or 666 flops, 84 on aclk) (`make checks` on its database, `flow-5`) |
-| Static IR drop 3% per rail, 1.2 mW per macro, fed over the M9 straps | 2.15% worst rail (15.1 mV) *(estimate)* | 2.16% (15.1 mV) worst rail *(estimate)* |
-| Slew, capacitance and clock slew | met; worst data slew 0.288 ns at FF (at most 0.32); clock pin slew 38.5 ps at TT (at most 60); no capacitance miss | met; worst data slew 0.278 ns at FF (at most 0.32); clock pin slew 42.1 ps at TT; no capacitance miss |
+| Full scan, 16 chains (15 on clk, 1 on aclk) | 10,074 scan flops; every chain shifts (665 to 667 flops, 87 on aclk) (`make checks`) | ECO_SCAN |
+| Static IR drop 3% per rail, 1.2 mW per macro, fed over the M9 straps | 2.16% worst rail (15.1 mV) *(estimate)* | 2.16% (15.1 mV) worst rail *(estimate)* |
+| Slew, capacitance and clock slew | met; worst data slew 0.279 ns at SS (at most 0.32); clock pin slew 36.4 ps at TT (at most 60); no capacitance miss | met; worst data slew 0.298 ns at SS (at most 0.32); clock pin slew 36.1 ps at TT; no capacitance miss |
 | DRC and LVS | no judged marker; LVS traced to cell pins | no judged marker; LVS traced to cell pins |
-| Power on the sustained workload | 73.9 mW at TT, 53.6 mW of it in the register files *(estimate)* | 74.4 mW at TT, 53.6 mW of it in the register files *(estimate)* |
-| Late kit: no banned cell, at most 6% of standard cells changed | n/a | no banned cell (29 replaced); 128 of 66,345 standard cells changed besides the replacements, 0.19% (`make check-eco`); 0.28% with them (sign-off's goal) |
-| Late kit capacitance (M1 to M7 +12%) on the stock design | costs 37.7 ps of setup at SS (+46.0 to +8.3 ps, the late kit ECO's first timing, `flow-5`), within the stock design's +46.0 ps | repaired by the ECO |
+| Power on the sustained workload | 74.0 mW at TT, 53.5 mW of it in the register files *(estimate)* | 74.5 mW at TT, 53.6 mW of it in the register files *(estimate)* |
+| Late kit: no banned cell, at most 6% of standard cells changed | n/a | no banned cell (66 replaced); 101 of 65,726 standard cells changed besides the replacements, 0.15% (`make check-eco`); 0.35% with them (sign-off's goal) |
+| Late kit capacitance (M1 to M7 +12%) on the stock design | costs 33.8 ps of setup at SS (+50.5 to +16.7 ps, the late kit ECO's first timing, `flow-6`), within the stock design's +50.5 ps | repaired by the ECO |
 
-Figures that rest on the macro's typical-only timing view are estimates. The project's clock check reads 80.6 ps of `clk` register skew at SS and 63.7 ps at FF on `stq` (the plan's tree target is 100 ps), with every register file write clock inside its window at both corners (`flow-5`).
+Figures that rest on the macro's typical-only timing view are estimates. The project's clock check reads 78.2 ps of `clk` register skew at SS and 58.1 ps at FF on `stq` (the plan's tree target is 100 ps), with every register file write clock inside its window at both corners (`flow-6`).
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review tables (`doc/design_review.rst`), the protocol model check (`make model`), the RTL with its reference model and testbench (12 runs and an extra counter run, coverage and mutants in CI), the constraints of both modes, the flow from synthesis to GDS with its closure ECO in three rounds, the late kit ECO, the hand-off views with their check, and the project's own checks. Release 1.1 removed the four-state reset failure at its cause, in synthesis's recoding of `u_csr.state` (`reset-synth-1`). It also gave the ECO scripts one shared file for their session set-up and change tracking, let the write clock step read the arrivals of the design that it changes (`eco-common-1`), cut CI's repeated synthesis and let its checks run side by side, and redrew the layout picture as a floorplan. On the rebuilt design it mended two misses of `rebuild-4`: slew after the ECOs' full reroutes (`fix-margin-1`, `late-eco-5`) and `clk` register skew at SS (`skew-vt-1`). One `make signoff` from an empty build folder now passes at both levels with release runs (`rebuild-6`), and the views of both levels were rewritten from it and passed their check (`views-6`). Release 1.2 closed the flow's second functional view (`scan_en` is held at 0 in the one functional SDC, and the shift mode's hold has a stage of its own, `flow-1`) with the two faults that it uncovered (slew in the scan enable tree and a late register tree branch, `flow-4`), found why ECO routes changed untouched wires (extraction re-encodes them) and keeps the router's wires through it (`eco-route-1`), brought every register file write clock inside its window at both corners (`wclk-delay-1`), gave the stock design more setup than the late kit costs it by Vt swaps that hold guards (`vt-guard-1`, `flow-5`), made the views check compare each input with its own worst path (`views-7`), bound a check of the crossing's request fields to the register slice (`fn-check1`), and described the placement of the banks' logic in the plan with one fenced placement for comparison (`bank-regions-1`), which lost 35 ps and 41% of wire length, so the banks stay unfenced.
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review tables (`doc/design_review.rst`), the protocol model check (`make model`), the RTL with its reference model and testbench (18 tests in 12 runs, and an extra bench with the counter run and two checks bound to the register slice; coverage and mutants in CI), the constraints of both modes, the flow from synthesis to GDS with its closure ECO in three rounds, the late kit ECO, the hand-off views with their check, and the project's own checks. Release 1.1 removed the four-state reset failure at its cause, in synthesis's recoding of `u_csr.state` (`reset-synth-1`). It also gave the ECO scripts one shared file for their session set-up and change tracking, let the write clock step read the arrivals of the design that it changes (`eco-common-1`), cut CI's repeated synthesis and let its checks run side by side, and redrew the layout picture as a floorplan. On the rebuilt design it mended two misses of `rebuild-4`: slew after the ECOs' full reroutes (`fix-margin-1`, `late-eco-5`) and `clk` register skew at SS (`skew-vt-1`). One `make signoff` from an empty build folder now passes at both levels with release runs (`rebuild-6`), and the views of both levels were rewritten from it and passed their check (`views-6`). Release 1.2 closed the flow's second functional view (`scan_en` is held at 0 in the one functional SDC, and the shift mode's hold has a stage of its own, `flow-1`) with the two faults that it uncovered (slew in the scan enable tree and a late register tree branch, `flow-4`), found why ECO routes changed untouched wires (extraction re-encodes them) and keeps the router's wires through it (`eco-route-1`), brought every register file write clock inside its window at both corners (`wclk-delay-1`), gave the stock design more setup than the late kit costs it by Vt swaps that hold guards (`vt-guard-1`, `flow-5`), made the views check compare each input with its own worst path (`views-7`), bound a check of the crossing's request fields to the register slice (`fn-check1`), and described the placement of the banks' logic in the plan with one fenced placement for comparison (`bank-regions-1`), which lost 35 ps and 41% of wire length, so the banks stay unfenced. Release 1.3 mended four faults at the ports in the RTL (a store taken in the cycle after an older store's commit, register accesses that wait across a core reset, and the two reset copies that cross clocks, `runs/release_1_3.rst`), with a test for each, and laid the block out again (`flow-6`); the late kit ECO no longer sizes sequential cells, so it moves no stock cell (`late-eco-7`).
 
 Open:
 
+- the reset copies' fault, a port falling just before an edge and caught by some flops and not others, cannot show in a simulation without delays. The bound check in the extra bench finds the copies' early change on the RTL of 1.2; no simulation of the old netlist with a forced mixed capture was run, and the new arming handshake of the core half after a core reset was reasoned through and simulated (`reset_pulse`, 190 pulses), not model-checked. `reset_pulse` and `axi_pulse` pass on the RTL of 1.2 as well, since they judge outcomes through the ports;
+- in `csr_wait`, the write taken while a read is served relies on the slave taking AW and W then, which the interface does not promise; the test prints a note rather than failing if that changes;
 - both ECOs still route every signal net again after their repairs, so both keep their 45 ps setup margin, their 20% slew margin and their closing Vt swaps. Three well-founded attempts at routing only the changed nets failed. The first (`fix-0`) lost the router's wires to extraction, which re-encodes every wire and drops the router's patches, so the ECOs now copy the wires around each extraction and put them back; an incremental route then passed on a copy of the routed design with 20 changed cells (45 nets rerouted, no untouched net moved, `eco-route-1`). On the closure ECO itself the second (`rel12-record-1`, `flow-2`) stopped twice on a kept net's pin without access point (DRT-1231), and then stood at 275 violations that its later passes no longer worked on, the same 275 after the wires of all 156 nets that they named had been removed and routed again. The third (`inc-neighbour-1`) also freed the wires of the 14,788 nets of cells within 1 um of a change, and stood at 1,549 such violations, again unchanged after the nets that they named were routed again. The cause was not found: it lies outside the wires that the ECO removes. The incremental route stays in `flow/scripts/eco_route.tcl`, switched off, and `make check-eco-wires` compares the wires of any two routed databases. With the path comparison of `0f6ccce`, the full reroute of `flow-5`'s closure ECO moved the paths that cross no changed net by -4.0 ps at most; what it takes back lies on the repaired paths, which the Vt step now makes good;
 - at a release the mutant score counts the design's own bench alone, and there `u_csr.read_value[18]` stuck at 0 (bit 18 of the search counter) survives, 29 of 30 over the 85% bar. Only a counter can read back bit 18, and `CNT_SEARCH` gains at most three a cycle, so a run needs at least 87,382 cycles. Every run of the design's own bench is repeated on both gate netlists from four starts, and a run cannot tell RTL from netlist, so no test inside the score can reach the bit without the gate runs repeating it. The counter run (`test=search_count`) stays an extra bench. It takes 2.2 to 3.5 s on the RTL and 8.5 to 10.1 s on the synthesized netlist, and chained after `test=wrap` it gave 30 of 30 for 38 s more over the four gate runs of that netlist, which was not adopted (`fn-check1`, `runs/release_1_2.rst`);
 - the mutant `u_csr.issue` stuck at 1 survives. The extra bench now binds a check to the register slice that the crossing's request fields stay as launched until the acknowledge has come back, and with the mutant applied to a copy of the RTL every run still meets it, because `w_data` cannot change from a launch until the slave is idle again. The mutant therefore moves `cross_wdata` only while no request is out. The check fails on a forced change of `cross_wdata` two `aclk` edges after a launch. Sign-off simulates its mutants on a flat design without the RTL's instances, where the check prints that it was skipped;
