@@ -159,8 +159,8 @@ between its ports, and the pattern generator must take that from the netlist.
 =========  =====================================  ======  ==============================
 Chains     Ports                                  Clock   Flip-flops
 =========  =====================================  ======  ==============================
-0 to 14    ``scan_in[14:0]``, ``scan_out[14:0]``  clk     665 or 666 flip-flops each
-15         ``scan_in[15]``, ``scan_out[15]``      aclk    84 flip-flops
+0 to 14    ``scan_in[14:0]``, ``scan_out[14:0]``  clk     665 to 667 flip-flops each
+15         ``scan_in[15]``, ``scan_out[15]``      aclk    87 flip-flops
 =========  =====================================  ======  ==============================
 
 Sign-off covers two modes. In ``func`` both ``scan_en`` and ``scan_mode`` are

@@ -30,7 +30,7 @@ Both levels are held to the same locked limits. `stq` is the stock design, and `
 | SLVT at most 35% of instances | 13.5% of the routed standard cells (`make checks`) | 13.6% of the routed standard cells (`make checks` on its database, `late-eco-7`) |
 | Outline fixed at RTL freeze, at most 23,963 um2 | 138.672 x 172.800 um, notch 46.2 x 69.1 um | frozen, 0 changes |
 | Pins: loads west on M4, stores and drain south on M5, the rest north on M5; signals on M1 to M7 | held by `scripts/check_floorplan.tcl` on the placed design | frozen, 0 changes to ports, pins and pin order |
-| Full scan, 16 chains (15 on clk, 1 on aclk) | 10,074 scan flops; every chain shifts (665 to 667 flops, 87 on aclk) (`make checks`) | ECO_SCAN |
+| Full scan, 16 chains (15 on clk, 1 on aclk) | 10,074 scan flops; every chain shifts (665 to 667 flops, 87 on aclk) (`make checks`) | every chain shifts (665 to 667 flops, 87 on aclk) (`make checks` on its database, `late-eco-7`) |
 | Static IR drop 3% per rail, 1.2 mW per macro, fed over the M9 straps | 2.16% worst rail (15.1 mV) *(estimate)* | 2.16% (15.1 mV) worst rail *(estimate)* |
 | Slew, capacitance and clock slew | met; worst data slew 0.279 ns at SS (at most 0.32); clock pin slew 36.4 ps at TT (at most 60); no capacitance miss | met; worst data slew 0.298 ns at SS (at most 0.32); clock pin slew 36.1 ps at TT; no capacitance miss |
 | DRC and LVS | no judged marker; LVS traced to cell pins | no judged marker; LVS traced to cell pins |
