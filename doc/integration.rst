@@ -251,9 +251,9 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of both levels, ``stq`` and ``stq_eco``, into
-folders of their own. The cell is named ``stq`` in both. Release 1.2's views
-were written from run ``flow-5`` and passed ``make check-views`` (run
-``views-8``).
+folders of their own. The cell is named ``stq`` in both. Release 1.3's views
+were written from runs ``flow-6`` and ``late-eco-7`` and passed
+``make check-views`` (run ``views-9``).
 
 ========================  ===================================================
 View                      Content

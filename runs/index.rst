@@ -847,3 +847,21 @@ typical-only view and are estimates.
      - 0
      - 9,562
      - ``release_1_3.rst``
+   * - ``views-9``
+     - views of both levels from ``flow-6`` and ``late-eco-7`` and their check; PASS at both, bad inputs as before (one listed miss, -100.0 ps)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_3.rst``
+   * - ``ci-s14``
+     - ``.ci/run`` in a clean clone of ``267462e`` with an empty HOME, lowest priority beside ``rel13-release-1`` and ``views-9``; passed in 820 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_3.rst``

@@ -204,3 +204,17 @@ with 19 buffers in place of the one resize, moved no stock cell, and
    SIGNOFF PASS stq_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
 That sign-off ran outside the project's folder, so it had no lock to compare.
+
+Views and CI (``views-9``, ``ci-s14``)
+--------------------------------------
+
+``make views`` and ``make check-views check-views-cases`` ran on ``flow-6``'s
+stock database and ``late-eco-7``'s ECO database. Both levels passed, every
+input 9.8 to 81.3 ps above its own worst path at the three corners, and the
+bad inputs failed as before, but for the listed miss::
+
+   views_input_arc_shifted: passed, a listed miss: views: SS inputs 543 compared,
+     model minus sign-off from -100.0 ps (st1_req_addr[3]) to +78.0 ps (st0_req_addr[18])
+
+``.ci/run`` passed in a clean clone of ``267462e`` with an empty HOME in 820 s,
+at the lowest priority beside the release run and the views.

@@ -51,7 +51,7 @@ Open:
 - both ECOs still route every signal net again after their repairs, so both keep their 45 ps setup margin, their 20% slew margin and their closing Vt swaps. Three well-founded attempts at routing only the changed nets failed. The first (`fix-0`) lost the router's wires to extraction, which re-encodes every wire and drops the router's patches, so the ECOs now copy the wires around each extraction and put them back; an incremental route then passed on a copy of the routed design with 20 changed cells (45 nets rerouted, no untouched net moved, `eco-route-1`). On the closure ECO itself the second (`rel12-record-1`, `flow-2`) stopped twice on a kept net's pin without access point (DRT-1231), and then stood at 275 violations that its later passes no longer worked on, the same 275 after the wires of all 156 nets that they named had been removed and routed again. The third (`inc-neighbour-1`) also freed the wires of the 14,788 nets of cells within 1 um of a change, and stood at 1,549 such violations, again unchanged after the nets that they named were routed again. The cause was not found: it lies outside the wires that the ECO removes. The incremental route stays in `flow/scripts/eco_route.tcl`, switched off, and `make check-eco-wires` compares the wires of any two routed databases. With the path comparison of `0f6ccce`, the full reroute of `flow-5`'s closure ECO moved the paths that cross no changed net by -4.0 ps at most; what it takes back lies on the repaired paths, which the Vt step now makes good;
 - at a release the mutant score counts the design's own bench alone, and there `u_csr.read_value[18]` stuck at 0 (bit 18 of the search counter) survives, 29 of 30 over the 85% bar. Only a counter can read back bit 18, and `CNT_SEARCH` gains at most three a cycle, so a run needs at least 87,382 cycles. Every run of the design's own bench is repeated on both gate netlists from four starts, and a run cannot tell RTL from netlist, so no test inside the score can reach the bit without the gate runs repeating it. The counter run (`test=search_count`) stays an extra bench. It takes 2.2 to 3.5 s on the RTL and 8.5 to 10.1 s on the synthesized netlist, and chained after `test=wrap` it gave 30 of 30 for 38 s more over the four gate runs of that netlist, which was not adopted (`fn-check1`, `runs/release_1_2.rst`);
 - the mutant `u_csr.issue` stuck at 1 survives. The extra bench now binds a check to the register slice that the crossing's request fields stay as launched until the acknowledge has come back, and with the mutant applied to a copy of the RTL every run still meets it, because `w_data` cannot change from a launch until the slave is idle again. The mutant therefore moves `cross_wdata` only while no request is out. The check fails on a forced change of `cross_wdata` two `aclk` edges after a launch. Sign-off simulates its mutants on a flat design without the RTL's instances, where the check prints that it was skipped;
-- the views check's tolerance of 10% of the period misses one bad input: the SS setup arc of `st1_req_addr[3]` made 150 ps longer reads -102.1 ps and passes, while 250 ps fails; `make check-views-cases` runs both and reports the first as a listed miss (`views-7`). The views of both levels, written from `flow-5`, pass the check with every input 10.2 to 70.9 ps above its own worst path, `st1_req_addr[3]` among them at `stq_eco` too (`views-8`);
+- the views check's tolerance of 10% of the period misses one bad input: the SS setup arc of `st1_req_addr[3]` made 150 ps longer reads -100.0 ps and passes, while 250 ps fails; `make check-views-cases` runs both and reports the first as a listed miss (`views-7`, `views-9`). The views of both levels, written from `flow-6` and `late-eco-7`, pass the check with every input 9.8 to 81.3 ps above its own worst path (`views-9`);
 - release 1.1 was not rebuilt to its final database (`rebuild-8` stopped in detailed routing), so the before-and-after table in `runs/release_1_2.rst` counts 1.1's cells by kind at global route only; its sign-off figures are `rebuild-6`'s.
 
 ## Use
@@ -60,7 +60,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/stq.toml --only lock,design,bench,coverage,mutants` beside synthesis and the flow through placement, then side by side the check that nothing is unconstrained and every constraint matches, `signoff run --early` on the placed database, and `scripts/check_floorplan.tcl` with its bad inputs. The function checks take the cores that placement leaves (`nproc` less its eight threads), and the checks of the placed design take every core; the flow's stages keep their eight threads. In a clean clone of commit `1ce1eda` with an empty HOME, `.ci/run` passed in 11.1 minutes on the idle 15-core machine (`ci-s11`), in a clean clone of `cf55399` in 10.7 minutes at the lowest priority beside a 14-thread flow run (`ci-s12`), and in a clean clone of `009fe60` in 12.5 minutes at the lowest priority beside the 14-thread release run (`ci-s13`); CI's own run on a clean checkout of `30374a1` passed in 18.4 minutes. In a clean clone of `7fd099d` with an empty HOME it passed in 24.0 minutes on this 15-core machine, beside an 8-thread flow run (`ci-s10`; 29.1 minutes for `5ace376` before the changes). Most of it is synthesis and timing-driven global placement, which the flow and CI share.
+It runs `signoff run signoff/stq.toml --only lock,design,bench,coverage,mutants` beside synthesis and the flow through placement, then side by side the check that nothing is unconstrained and every constraint matches, `signoff run --early` on the placed database, and `scripts/check_floorplan.tcl` with its bad inputs. The function checks take the cores that placement leaves (`nproc` less its eight threads), and the checks of the placed design take every core; the flow's stages keep their eight threads. In a clean clone of commit `1ce1eda` with an empty HOME, `.ci/run` passed in 11.1 minutes on the idle 15-core machine (`ci-s11`), in a clean clone of `cf55399` in 10.7 minutes at the lowest priority beside a 14-thread flow run (`ci-s12`), in a clean clone of `009fe60` in 12.5 minutes at the lowest priority beside the 14-thread release run (`ci-s13`), and in a clean clone of `267462e` in 13.7 minutes at the lowest priority beside the release run of 1.3 and the views (`ci-s14`); CI's own run on a clean checkout of `30374a1` passed in 18.4 minutes. In a clean clone of `7fd099d` with an empty HOME it passed in 24.0 minutes on this 15-core machine, beside an 8-thread flow run (`ci-s10`; 29.1 minutes for `5ace376` before the changes). Most of it is synthesis and timing-driven global placement, which the flow and CI share.
 
 Outside CI:
 
