@@ -865,3 +865,12 @@ typical-only view and are estimates.
      - n/a
      - n/a
      - ``release_1_3.rst``
+   * - ``rel13-release-1``
+     - ``make signoff`` with ``--release`` in a clean clone of ``9071d94``, empty build folder, 14 threads; SIGNOFF PASS at both levels, every project check passed, exit 0, 2 h 25 min
+     - +50.5 (SS, ``stq``); +35.3 (SS, ``stq_eco``)
+     - 0
+     - +10.4 (FF); +9.5 (FF)
+     - 0
+     - 0
+     - 9,555
+     - ``release_1_3.rst``

@@ -218,3 +218,50 @@ bad inputs failed as before, but for the listed miss::
 
 ``.ci/run`` passed in a clean clone of ``267462e`` with an empty HOME in 820 s,
 at the lowest priority beside the release run and the views.
+
+Release run (``rel13-release-1``)
+---------------------------------
+
+``rel13-release-1`` ran ``make signoff FLOW_THREADS=14 LATE_ECO_THREADS=8
+SIGNOFF_ECO_THREADS=14 SIGNOFF_FLAGS=--release`` as one command in a clean
+clone of ``9071d94`` inside the project's folder, with an empty build folder,
+in 2 h 25 min (8,718 s). Every stage gave the figures of ``flow-6`` and, for the late kit
+ECO, of ``late-eco-7``, to the digit:
+
+.. code-block:: text
+
+   global route, after its repairs  setup +36.8 ps   hold +9.6 ps at FF
+   8_eco   after the full reroute   setup +29.0 ps   hold +9.8 ps at FF
+   8_fix                            setup +31.7 ps   hold +10.4 ps at FF
+   8_vt    18 cells to SLVT         setup +50.5 ps   hold +10.4 ps at FF
+   9_eco   late kit extraction      setup +35.3 ps   hold +9.5 ps at FF, no stock cell moved
+   eco_changes: banned 0, changed 101 of 65726 standard cells (0.15%), limit 6.00%: PASS
+
+Sign-off under ``--release``:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS stq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS stq_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The project's checks:
+
+.. code-block:: text
+
+   clk  SS registers  9990 pins: min  278.3 max  356.5 mean  308.7 skew   78.2 ps PASS
+   clk  SS wclk         16 pins: min  286.7 max  334.8 mean  299.4, window  277.8 to  339.6 ps PASS
+   clk  FF registers  9990 pins: min  179.8 max  237.9 mean  200.2 skew   58.1 ps PASS
+   clk  FF wclk         16 pins: min  185.1 max  210.1 mean  190.9, window  180.2 to  220.2 ps PASS
+   SLVT PASS: 8900 of 65726 standard cells, 13.5% (limit 35%)
+   SCAN PASS: 16 chains
+   RESET PASS: 17 control outputs known for 32 cycles after reset (RTL and netlist)
+   RESET PROOF PASS
+   eco_changes: banned 0, changed 101 of 65726 standard cells (0.15%), limit 6.00%: PASS
+   every bad input failed as it should (9)
+   make signoff exit 0 after 8718 s
+
+The run shared the machine at the lowest priority with ``views-9`` and
+``ci-s14`` for about 40 minutes, which made it 10 minutes longer than
+``flow-6``. The commits after ``9071d94`` change only records and documents.
