@@ -649,9 +649,8 @@ uncommitted entry of all banks in cycle *c+1*. A slot matches one entry, or two
 entries in adjacent banks for a split store. At edge *c+2* the matched entries
 become committed and join the drain order, slot 0 before slot 1. A store
 counts as committed from cycle *c+1*, so a commit of its number taken in cycle
-*c+1* or later matches nothing. Within a slot,
-the part in bank *b* goes before the part in bank (b+1) mod 4, which is the part
-with the lower address.
+*c+1* or later does not match it. Within a slot, the part in bank *b* goes
+before the part in bank (b+1) mod 4, which is the part with the lower address.
 
 A slot that matches no entry sets ``ERR.unmatched_commit`` and is otherwise
 ignored.

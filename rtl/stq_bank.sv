@@ -208,7 +208,7 @@ module stq_bank
   assign committing = commit_match_q[0] | commit_match_q[1];
 
   // An entry whose commit lands at this edge is no longer uncommitted, so a
-  // second commit of its number matches nothing.
+  // second commit of its number does not match it.
   for (genvar s = 0; s < 2; s++) begin : g_commit
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
       assign commit_match[s][e] = commit_valid[s] && valid[e] && !committed[e] && !committing[e]

@@ -264,4 +264,5 @@ The project's checks:
 
 The run shared the machine at the lowest priority with ``views-9`` and
 ``ci-s14`` for about 40 minutes, which made it 10 minutes longer than
-``flow-6``. The commits after ``9071d94`` change only records and documents.
+``flow-6``. The commits after ``9071d94`` change only records, documents and
+comments.

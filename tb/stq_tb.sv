@@ -3258,7 +3258,8 @@ module stq_tb;
 
   // A store taken in the cycle after an older store's commit, with its seq 512 to 911 past the
   // committed one's, is younger than it. Loads after both must forward the new store, and a second
-  // commit of the old number in that cycle matches nothing.
+  // commit of the old number in that cycle does not match the committed store; with no other store
+  // of that number it sets ERR.unmatched_commit.
   task automatic commit_age_case(logic [9:0] c, int gap, int p, int delay, bit again);
     logic [44:0] a;
     logic [63:0] old_data;

@@ -6,7 +6,7 @@
 
 The picture is the floorplan of the routed stock design from run `flow-6` (release 1.3), drawn by `make picture`. The 16 macros are outlined and labelled with their role and bank, the standard cells are coloured by unit, and the hatched corner at the top right is the notch. The supply mesh and the routing are left out. Flat synthesis leaves most gates without a hierarchical name, so a gate takes the colour of the unit whose registers or macro pins it drives.
 
-**Release 1.3** is commit `9071d94`. `make signoff FLOW_THREADS=14 LATE_ECO_THREADS=8 SIGNOFF_ECO_THREADS=14 SIGNOFF_FLAGS=--release`, run as one command in a clean clone of it with an empty build folder (run `rel13-release-1`, 2 h 25 min on this 15-core machine), gave SIGNOFF PASS on `stq` and on `stq_eco` under `signoff run --release`, passed every one of the project's own checks with their bad inputs, and ended with exit status 0. Since 1.2, four faults at the ports are mended in the RTL, and the block was synthesized and laid out again from the start. A store taken in the cycle after an older store's commit is now ordered after it, so a younger load gets its data, and a second commit of the committed store's number matches nothing. A register access that waits behind another one while a core reset comes is answered `SLVERR` and has no effect. Each reset reaches the other clock's half of the register slice as a copy that changes only at that clock's edges (`stq_reset_cross`), so no edge can catch it in some flops and miss it in others, and after a core reset the core half arms only once the AXI half has been through that reset. The interface's Resets section gives the one edge that this moves: a response presented at the first `aclk` edge after `rst_n` falls stays as presented. Four tests of the design's own bench (`commit_age`, `csr_wait`, `reset_pulse`, `axi_pulse`) and a check bound to the register slice in the extra bench cover the faults, and the first two and the bound check fail on the RTL of 1.2. The late kit ECO's slew repair no longer sizes flops, latches or clock gates, since a flop that it sized up had to move (`flow-6`). The figures equal those recorded from `flow-6` and `late-eco-7` to every digit that sign-off prints, and the commits after `9071d94` change only records and documents (`runs/release_1_3.rst`).
+**Release 1.3** is commit `9071d94`. `make signoff FLOW_THREADS=14 LATE_ECO_THREADS=8 SIGNOFF_ECO_THREADS=14 SIGNOFF_FLAGS=--release`, run as one command in a clean clone of it with an empty build folder (run `rel13-release-1`, 2 h 25 min on this 15-core machine), gave SIGNOFF PASS on `stq` and on `stq_eco` under `signoff run --release`, passed every one of the project's own checks with their bad inputs, and ended with exit status 0. Since 1.2, four faults at the ports are mended in the RTL, and the block was synthesized and laid out again from the start. A store taken in the cycle after an older store's commit is now ordered after it, so a younger load gets its data, and a later commit of the committed store's number does not match it again. A register access that waits behind another one while a core reset comes is answered `SLVERR` and has no effect. Each reset reaches the other clock's half of the register slice as a copy that changes only at that clock's edges (`stq_reset_cross`), so no edge can catch it in some flops and miss it in others, and after a core reset the core half arms only once the AXI half has been through that reset. The interface's Resets section gives the one edge that this moves: a response presented at the first `aclk` edge after `rst_n` falls stays as presented. Four tests of the design's own bench (`commit_age`, `csr_wait`, `reset_pulse`, `axi_pulse`) and a check bound to the register slice in the extra bench cover the faults, and the first two and the bound check fail on the RTL of 1.2. The late kit ECO's slew repair no longer sizes flops, latches or clock gates, since a flop that it sized up had to move (`flow-6`). The figures equal those recorded from `flow-6` and `late-eco-7` to every digit that sign-off prints, and the commits after `9071d94` change only records, documents and comments (`runs/release_1_3.rst`).
 
 **Release 1.2** is commit `009fe60`, the release before 1.3, and stays buildable from it. `make signoff FLOW_THREADS=14 LATE_ECO_THREADS=8 SIGNOFF_ECO_THREADS=14 SIGNOFF_FLAGS=--release`, run as one command in a clean clone of it with an empty build folder (run `rel12-release-1`, 2 h 20 min on this 15-core machine), gave SIGNOFF PASS on `stq` and on `stq_eco` under `signoff run --release`, passed every one of the project's own checks with their bad inputs, and ended with exit status 0. Since 1.1, the flow times the functional mode with `scan_en` held at 0 in the one functional SDC that sign-off and the hand-off also read, and repairs the shift mode's hold in a stage of its own (`flow-1`). That uncovered two faults that no repair saw any longer, slew in the scan enable tree and a late branch of the register tree at the store ports, which the placement and clock tree stages now mend (`flow-3`, `flow-4`). The closure ECO puts a small buffer ahead of a register file write clock that its buffer's sizes cannot bring into its window (one arrived 6.4 ps early at FF in `flow-4`), and its last step swaps to SLVT up to the ECO's 45 ps setup margin while the hold slack through each cell allows it, so that the stock design keeps +46.0 ps of setup at SS against the late kit's cost of 37.7 ps (`vt-guard-1`, `flow-5`). The ECOs keep the router's own wires through each extraction but still route every net again: three attempts at an incremental route failed (`fix-0`, `flow-2`, `inc-neighbour-1`). The views check compares each input with its own worst path. Its figures equal those recorded from `flow-5` to every digit that sign-off prints, but the RTL simulation time and the mutant score, which a release counts on the design's own bench alone (29 of 30), and the commits after `009fe60` change only records and documents (`runs/release_1_2.rst`).
 
