@@ -874,3 +874,12 @@ typical-only view and are estimates.
      - 0
      - 9,555
      - ``release_1_3.rst``
+   * - ``ci-s15``
+     - ``.ci/run`` in a clean clone of ``d1d9b1f`` with an empty HOME, alone on the machine; passed in 700 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_3.rst``
